@@ -106,14 +106,18 @@ set_input_delay {*}$outside -min 0 $test_in
 set_output_delay {*}$outside -max $budget $test_out
 set_output_delay {*}$outside -min 0 $test_out
 
-# Time scan_en in the flow for setup only, over the whole period
+# Time scan_en in the flow for setup only, within one shift period
 # Both sign-off modes hold scan_en still, so no path from it is checked there.
-# At a port budget the flow would build a one-cycle tree to every scan flop,
-# and its hold would pit the port against the latest flops of the tree.
+# It changes only between shift sequences, so nine cycles (9.999 ns) stand for
+# the 10 ns scan clock. Held to one cycle, its tree of 4,200 pins missed setup
+# by 272 ps, and setup repair stripped buffers from it until one leaf net drove
+# 96 pins and broke the slew limit once routed. Hold from the port is left
+# out, since it would pit the port against the latest flops of the tree.
 set scan_enable [get_ports scan_en]
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -max 0 $scan_enable
   set_input_delay {*}$outside -min 0 $scan_enable
+  set_multicycle_path -setup 9 -from $scan_enable
   set_false_path -hold -from $scan_enable
 } else {
   set_input_delay {*}$outside -max $budget $scan_enable
