@@ -24,3 +24,14 @@ signoff: layout-top
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF RUN FAIL:$$failed"; exit 1; fi; \
 	echo "SIGNOFF RUN DONE: read each level's verdict above"
+
+# Write the bump feed points of the top grid into the top's sign-off file
+.PHONY: bump-sources
+bump-sources:
+	@mkdir -p build
+	BUMP_DB=$(FLOW_TOP_RESULTS)/2_floorplan.odb openroad -no_init -no_splash -exit scripts/bump_sources.tcl \
+	  | grep '^sources\.' > build/bump_sources.toml
+	test $$(wc -l < build/bump_sources.toml) -eq 2
+	awk 'FNR == NR {line[$$1] = $$0; next} $$1 in line {print line[$$1]; next} {print}' \
+	  build/bump_sources.toml signoff/purchasel_mshr.toml > build/purchasel_mshr.toml
+	mv build/purchasel_mshr.toml signoff/purchasel_mshr.toml

@@ -71,3 +71,34 @@ proc pin_edge_band {inst depth} {
   create_blockage -region $band -soft
   return $band
 }
+
+# Remove the row sites inside a region, so that nothing is placed there
+# Each row that crosses the region is replaced by its pieces on either side.
+proc cut_rows_in {region} {
+  set block [ord::get_db_block]
+  lassign [lmap value $region {ord::microns_to_dbu $value}] xmin ymin xmax ymax
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $ymin || [$box yMin] >= $ymax || [$box xMax] <= $xmin || [$box xMin] >= $xmax} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_xmin [$box xMin]
+    set row_xmax [$box xMax]
+    set row_y [$box yMin]
+    odb::dbRow_destroy $row
+
+    set west_sites [expr {max(0, ($xmin - $row_xmin) / $site_width)}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $row_xmin $row_y $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_start [expr {$row_xmin + (($xmax - $row_xmin + $site_width - 1) / $site_width) * $site_width}]
+    set east_sites [expr {max(0, ($row_xmax - $east_start) / $site_width)}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_start $row_y $orient HORIZONTAL $east_sites $site_width
+    }
+  }
+}

@@ -15,7 +15,7 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/mshr_pkg.sv \
 export SDC_FILE = $(PROJECT_DIR)/constraints/purchasel_mshr.sdc
 
 # Partition views and the response RAM
-BANK_VIEWS = $(WORK_HOME)/mshr_bank/views
+export BANK_VIEWS = $(WORK_HOME)/mshr_bank/views
 export MACRO_LEFS = $(ASAP7_DIR)/lef/fakeregfile_32x46.lef $(BANK_VIEWS)/mshr_bank.lef
 export MACRO_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeregfile_32x46.lib
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(BANK_VIEWS)/mshr_bank_slow.lib
@@ -28,10 +28,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BANK_VIEWS)/mshr_ba
 # row is the least from 5.4 um that keeps the east banks' M5 pins on the
 # top's 48 nm tracks. The bank's size is its own outline.
 export TOP_COLUMN = 18.0
-# The spine is 81 um high (300 rows). At 50 um the global route of the top
-# ended with 12,630 overflowed GCells, nearly all horizontal in the spine,
-# where the four banks' fill data, drain rows and requests run east and west.
-export TOP_SPINE = 81.0
+# The spine is 100 um high. The global route of the placed top ended its
+# first three congestion passes with 2 overflowed edges at 100 um and 5,524
+# at 81 um, nearly all in the spine's west half, where the response RAM rows
+# leave M2 and M4 only between them while every drain row, fill line and
+# response word crosses towards the RAMs and the west edge.
+export TOP_SPINE = 100.0
 export TOP_MARGIN = 2.0
 BANK_SIZE = $(shell awk '/^export DIE_AREA/ {print $$(NF-1), $$NF}' $(PROJECT_DIR)/flow/mshr_bank/config.mk)
 export TOP_CHANNEL = $(shell echo $(BANK_SIZE) | awk '{x = $(TOP_COLUMN) + $$1 + 5.4; printf "%.3f", 5.4 + (48 - int(x * 1000 + 0.5) % 48) % 48 / 1000}')
@@ -68,3 +70,6 @@ export REPORT_UNITS = g_port g_request g_drain g_response u_fill u_memory u_cros
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final.tcl

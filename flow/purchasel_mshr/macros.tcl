@@ -58,5 +58,23 @@ dict for {port buffer} $buffers {
   pin_edge_band $buffer $band_depth
 }
 
+# Remove the rows in the channels between banks and in the die margins
+# Only the spine and the west column hold cells. A repair buffer that the
+# placer drops into a channel drives wires across a bank, where the top has
+# no horizontal layer.
+lassign [macro_box [dict get $banks 0]] - - north_west_xmax north_ymax
+lassign [macro_box [dict get $banks 1]] north_east_xmin - north_east_xmax -
+lassign [macro_box [dict get $banks 2]] - south_ymin south_west_xmax -
+lassign [macro_box [dict get $banks 3]] south_east_xmin - south_east_xmax -
+foreach region [list \
+    [list $north_west_xmax $spine_top $north_east_xmin $core_ymax] \
+    [list $south_west_xmax $core_ymin $south_east_xmin $spine_bottom] \
+    [list $north_east_xmax $spine_top $core_xmax $core_ymax] \
+    [list $south_east_xmax $core_ymin $core_xmax $spine_bottom] \
+    [list $column_width $north_ymax $core_xmax $core_ymax] \
+    [list $column_width $core_ymin $core_xmax $south_ymin]] {
+  cut_rows_in $region
+}
+
 # Keep the west routing column for wires, repeaters and the grid
 create_blockage -region [list $core_xmin $core_ymin $column_width $core_ymax] -soft
