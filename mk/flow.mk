@@ -23,23 +23,28 @@ FLOW_BANK_RESULTS = $(FLOW_WORK)/results/asap7/mshr_bank/$(FLOW_BANK_VARIANT)
 FLOW_TOP_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/$(FLOW_TOP_VARIANT)
 FLOW_COMMON = $(CURDIR)/flow/common
 
-# Remove a stage's database when one of its scripts is newer, so that ORFS
-# runs again from there. ORFS itself tracks only the hook that it sources.
+# Remove a stage's database when the content of one of its scripts changed
+# since it was built, so that ORFS runs again from there. ORFS itself tracks
+# only dates, and only of the hook that it sources. The hash of the scripts
+# is kept beside the database.
 define flow-restart-from
-	@for file in $(3); do \
-	  if [ -e $(1)/$(2).odb ] && [ $$file -nt $(1)/$(2).odb ]; then \
-	    echo "$$file changed: restart from $(2)"; rm -f $(1)/$(2).odb; \
-	  fi; \
-	done
+	@mkdir -p $(1); stamp=$(1)/$(2).inputs; \
+	hash=$$(cat $(3) | sha256sum | cut -d ' ' -f 1); \
+	if [ -e $(1)/$(2).odb ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" != "$$hash" ]; then \
+	  echo "scripts of $(2) changed: restart from $(2)"; rm -f $(1)/$(2).odb; \
+	fi; \
+	if [ ! -e $(1)/$(2).odb ] || [ ! -e $$stamp ]; then echo $$hash > $$stamp; fi
 endef
 
 # Restart each level from the stage whose scripts changed
+# The settings and constraints count for the floorplan, so a changed
+# setting rebuilds everything after synthesis.
 define flow-restarts
-	$(call flow-restart-from,$(1),2_1_floorplan,$(2)/pins.tcl $(2)/floorplan.tcl \
-	  $(FLOW_COMMON)/pins.tcl $(FLOW_COMMON)/scan.tcl)
+	$(call flow-restart-from,$(1),2_1_floorplan,$(2)/config.mk $(FLOW_COMMON)/asap7.mk \
+	  $(3) $(2)/pins.tcl $(2)/floorplan.tcl $(FLOW_COMMON)/pins.tcl $(FLOW_COMMON)/scan.tcl)
 	$(call flow-restart-from,$(1),2_2_floorplan_macro,$(2)/macros.tcl $(FLOW_COMMON)/macros.tcl)
 	$(call flow-restart-from,$(1),2_4_floorplan_pdn,$(2)/pdn.tcl)
-	$(call flow-restart-from,$(1),3_3_place_gp,$(2)/place.tcl $(FLOW_COMMON)/scan.tcl)
+	$(call flow-restart-from,$(1),3_3_place_gp,$(2)/place.tcl $(FLOW_COMMON)/scan.tcl $(FLOW_COMMON)/pins.tcl)
 	$(call flow-restart-from,$(1),4_1_cts,$(2)/cts.tcl $(2)/post_cts.tcl $(FLOW_COMMON)/cts.tcl)
 endef
 # Restart a level by hand after a change to its settings, e.g.
@@ -50,8 +55,8 @@ restart-top:
 	rm -f $(FLOW_TOP_RESULTS)/$(FROM).odb
 .PHONY: restart-bank restart-top
 
-flow-bank-restarts = $(call flow-restarts,$(FLOW_BANK_RESULTS),$(CURDIR)/flow/mshr_bank)
-flow-top-restarts = $(call flow-restarts,$(FLOW_TOP_RESULTS),$(CURDIR)/flow/purchasel_mshr)
+flow-bank-restarts = $(call flow-restarts,$(FLOW_BANK_RESULTS),$(CURDIR)/flow/mshr_bank,$(CURDIR)/constraints/mshr_bank.sdc)
+flow-top-restarts = $(call flow-restarts,$(FLOW_TOP_RESULTS),$(CURDIR)/flow/purchasel_mshr,$(CURDIR)/constraints/purchasel_mshr.sdc)
 
 .PHONY: synth-bank floorplan-bank place-bank cts-bank route-bank finish-bank ci-bank views-bank
 .PHONY: synth-top floorplan-top place-top
