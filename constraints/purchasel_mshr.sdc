@@ -89,14 +89,18 @@ set_input_delay {*}$outside -min 0 $test_in
 set_output_delay {*}$outside -max $mem_budget $test_out
 set_output_delay {*}$outside -min 0 $test_out
 
-# Time scan_en in the flow for setup only, over the whole period
+# Time scan_en in the flow for setup only, within one shift period
 # Both sign-off modes hold scan_en still, so no path from it is checked there.
-# At a port budget the flow would build a one-cycle tree to every scan flop,
-# and its hold would pit the port against the latest flops of the tree.
+# It changes only between shift sequences, so nine cycles (9.999 ns) stand for
+# the 10 ns scan clock. Held to one cycle, the placer's repair strung about
+# 120 buffers in series on its 7,400 pins (4.7 ns), and setup repair after the
+# tree then worked on those pins first. Hold from the port is left out, since
+# it would pit the port against the latest flops of the tree.
 set scan_enable [get_ports scan_en]
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -max 0 $scan_enable
   set_input_delay {*}$outside -min 0 $scan_enable
+  set_multicycle_path -setup 9 -from $scan_enable
   set_false_path -hold -from $scan_enable
 } else {
   set_input_delay {*}$outside -max $mem_budget $scan_enable

@@ -23,6 +23,28 @@ if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
 
+# Record the median clock arrival at the registers
+# The top starts each partition clock pin early by this much.
+if {[string index $stage 0] >= 4} {
+  report_worst_slack -max
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "no register clock arrivals found"
+  }
+  set arrivals [lsort -real $arrivals]
+  set insertion [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  puts "Clock insertion at $view_corner: [format %.1f $insertion] ps median over [llength $arrivals] registers"
+  set channel [open $view_dir/$::env(DESIGN_NAME)_$view_corner.insertion w]
+  puts $channel [format %.1f $insertion]
+  close $channel
+}
+
 # Write the timing model without source latency
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $view_corner $view_dir/$::env(DESIGN_NAME)_$view_corner.lib
