@@ -5,8 +5,8 @@ The plan was reviewed before design work by reading it against the
 requirements. Each row gives a case that the plan as first written failed, how
 serious it was, the fix now in the specification, and the test or run that
 shows it. R1 to R9 come from the first review, P1 to P3 from a second
-reading of the plan, and L1 from the first layout of the top, which changed
-the floorplan and had the same review. Test names are runs of the top testbench (``+test=NAME``)
+reading of the plan, and L1 and L2 from the first layouts of the top, which
+changed the floorplan. Test names are runs of the top testbench (``+test=NAME``)
 or make targets.
 
 .. list-table::
@@ -126,8 +126,55 @@ or make targets.
      - With a 50 um spine the top's global route ended with 12,630
        overflowed GCells, nearly all horizontal in the spine, where the four
        banks' fill data (1,024 wires), drain rows and requests run east and
-       west on M2, M4 and M6 only.
+       west on M2, M4 and M6 only. At 81 um about 5,500 edges still
+       overflowed in the spine's west half, where the response RAM rows leave
+       M2 and M4 only in the gaps between RAMs.
      - High
-     - Spine of 81 um (300 rows). The die grows from 228.96 to 259.96 um in
-       height; the partitions are unchanged.
+     - Spine of 100 um. The die grows from 228.96 to 278.96 um in height, and
+       the partitions are unchanged. The placed top's global route then left
+       2 overflowed edges after three congestion passes.
      - Top global route with zero overflow.
+   * - L2
+     - Repair buffers placed in the 5.4 um channel between two partitions
+       drove PE response wires west across a partition, where the top has
+       only M7, which is vertical (93 nets, about 3,000 overflowed edges).
+     - High
+     - The top has no rows in the channels or in the die margins around the
+       partitions, so only the spine and the west column hold cells.
+     - Top global route with zero overflow.
+   * - L3
+     - The routed partition is at 55.4% of its core (run 012), 0.6 points
+       under the 56% that die cost asks for. Three fewer rows (318 of 320)
+       would bring it to about 55.9%.
+     - Medium
+     - Not changed in this pass. The outline stays 113.4 by 87.48 um until a
+       rebuilt partition shows the growth from placement to routing at the
+       smaller core, since each SRAM still needs its hold-buffer band.
+     - ``make check-targets`` on the routed partition.
+   * - L4
+     - The plan's 250 ps partition insertion delay differed from the routed
+       partition's 258 ps, and the statistic was not named. An 8 ps error is
+       the whole hold uncertainty at a partition boundary.
+     - Medium
+     - The partition views record the median register clock arrival per
+       corner, and the top's delay buffers place each partition clock pin
+       from that figure at SS, within one buffer.
+     - Flat timing across both levels at SS and FF.
+   * - L5
+     - The IR-drop split gives the top 2% from the bumps to the partition
+       pins, so the top's analysis must draw the partitions' current at their
+       pins, or it understates the drop by up to 2.9 times.
+     - Medium
+     - The top's sign-off counts each partition copy with its own power. The
+       partition's analysis is fed only where the top's M7 straps cross its
+       M6 supply pins. Both columns see the same points, since they are
+       118.8 um apart, eleven M7 strap pitches.
+     - Top and partition IR drop in sign-off, at most 1% and 2%.
+   * - L6
+     - The 5.4 um channel between the partitions of a row holds no cells
+       since L2, and costs 2.1% of the die.
+     - Low
+     - Kept, within the 10 um limit, because 5.4 um is the least width that
+       keeps the east partitions' M5 pins on the top's tracks with the present
+       column. A narrower channel needs the column's width chosen with it.
+     - ``make check-targets`` (channel width).

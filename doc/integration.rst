@@ -12,7 +12,7 @@ Outline and pins
 ============================ ==========================================================
 Item                         Value
 ============================ ==========================================================
-Top die                      252.2 by 259.96 um, with an 81 um spine between the rows
+Top die                      252.2 by 278.96 um, with a 100 um spine between the rows
 Partition die                113.4 by 87.48 um (core 112.32 by 86.4 um), four copies
 Partition placement          banks 0 (NW) and 1 (NE) at R0, banks 2 (SW) and 3 (SE) at MX
 West routing column          18 um between the die edge and the west partitions

@@ -221,8 +221,13 @@ The top's port budgets are the targets above, counted from the mean clock
 arrival at the registers. Every partition port gets 70% of the period outside
 (778 ps), which leaves 333 ps for the path between the pin and its flop. Every
 partition port is registered at the edge, so that budget holds only buffers.
-The partition's clock insertion delay is planned at 250 ps at SS. The top's tree
-starts the partition clock pins that much earlier than its own leaves.
+The partition's clock insertion delay was planned at 250 ps at SS. The
+partition's views record the measured figure, the median clock arrival at its
+registers (258.1 ps at SS and 151.6 ps at FF in run 012). After the top's tree
+is built, delay buffers go ahead of each partition clock pin until the pin
+sits that much before the median arrival at the top's own registers at SS,
+within one buffer (about 12 ps). The partition's port budgets count from the
+clock at its own registers, as the top's do.
 
 The SRAM views are typical only, so they are derated by 10%. Their 218 ps
 clock-to-output becomes 240 ps, which is why every SRAM output is registered
@@ -250,16 +255,22 @@ and east core edges, its pin edge facing the sequencer and line registers. The
 subentry RAM is flush with the north edge between the lookup array and the
 sequencer.
 
-The spine is 81 um high. The plan's 50 um did not route (design review, row L1). It holds the port buffers and the request
+The top die is 252.2 by 278.96 um. Across, it holds the 18 um west column, two
+partitions with a 5.4 um channel between them and a 2 um margin. Up, it holds
+a 2 um margin, a partition, the 100 um spine, a partition and a 2 um margin.
+The spine is 100 um high, because the plan's 50 um and a first 81 um did not
+route (design review, row L1). It holds the port buffers and the request
 crossbar at the west end, the 16 response buffers in two rows of eight in the
 west half (ports 0 to 7 north, 8 to 15 south), the fan-out crossbar between
 them, and the memory port and configuration at the east end. PE pins run down
 the west edge in port order, port 0 northmost, on M4 and M6. Over a partition
 the top routes only on M7, which runs north and south, so a west routing column
 of about 18 um runs the full height between the die edge and the west
-partitions. It carries about 620 wires each way to the spine. The memory port,
+partitions. It carries about 530 wires each way to the spine. The memory port,
 ``scan_*`` and ``rst_n`` sit on the east edge within the spine, and ``clk``
-enters on the west edge at the spine centre.
+enters on the west edge at the spine centre. Only the spine and the west
+column have rows. The channels between partitions and the die margins around
+them hold wires only (design review, row L2).
 
 Power
 -----

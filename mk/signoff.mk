@@ -35,3 +35,15 @@ bump-sources:
 	awk 'FNR == NR {line[$$1] = $$0; next} $$1 in line {print line[$$1]; next} {print}' \
 	  build/bump_sources.toml signoff/purchasel_mshr.toml > build/purchasel_mshr.toml
 	mv build/purchasel_mshr.toml signoff/purchasel_mshr.toml
+
+# Write the partition's feed points, under the top's M7 straps, into its sign-off file
+.PHONY: partition-sources
+partition-sources:
+	@mkdir -p build
+	TOP_DB=$(FLOW_TOP_RESULTS)/2_floorplan.odb BANK_DB=$(FLOW_BANK_RESULTS)/6_final.odb \
+	  openroad -no_init -no_splash -exit scripts/partition_sources.tcl \
+	  | grep '^sources\.' > build/partition_sources.toml
+	test $$(wc -l < build/partition_sources.toml) -eq 2
+	awk 'FNR == NR {line[$$1] = $$0; next} $$1 in line {print line[$$1]; next} {print}' \
+	  build/partition_sources.toml signoff/mshr_bank.toml > build/mshr_bank.toml
+	mv build/mshr_bank.toml signoff/mshr_bank.toml
