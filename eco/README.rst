@@ -1,0 +1,101 @@
+ECO revision
+============
+
+The ECO revision lets a request that hits a line which has filled, and is
+still draining, merge as a late subentry instead of waiting for the entry to
+retire. The base RTL in ``rtl/`` stays as it is, so that make rebuilds the
+frozen database. ``rtl.patch`` holds the change, and ``make eco-rtl`` applies
+it with ``patch -p1`` to a copy of ``rtl/`` in ``build/eco/rtl``. What the
+ports show is in the interface document (*Purchasel-MSHR interface*, section
+"ECO revision"), and the rules come from the specification's ECO provisions
+and the pipeline model.
+
+Change
+------
+
+The patch touches three files of ``rtl/bank``. It adds no register and
+renames none, so an ECO on the routed database can match every register of
+the base by name.
+
+================================ ==================================================================
+Rule                             How the patch meets it
+================================ ==================================================================
+Late merge below the limit and   In ``mshr_lookup`` the per-entry qualifiers ``merge_if_hit`` and
+not retiring, park at the        ``park_if_hit`` take ``~retiring_onehot`` where the base takes
+limit, stall while retiring      ``~filled_q``. ``retiring_onehot`` marks the entry at the head of
+                                 the ready set with no subentry (``retire[0]``, as before) and the
+                                 entry whose final row waits in the read stage (the sequencer's new
+                                 ``final_row_waiting`` with ``retire_entry[1]``). Both come from
+                                 registers, so nothing is added after the tag compare.
+No row read of an entry while    In ``mshr_sequencer`` ``write_pending`` compares the entry of the
+the subentry write register      subentry write register with the entry of each line register. A
+holds a write for it             row read of the drain slot waits while its bit is set, for the
+                                 entry being drained and for the next line's first row alike.
+Reissue flag                     ``reissue`` is set while the final row waits in the read stage and
+                                 a write for its entry is pending. Only a merge looked up in the
+                                 cycle of that row read can leave such a write, because the
+                                 interlock held the read until earlier writes had landed and a
+                                 retiring entry takes no merge. The row is dropped before it moves
+                                 (no drain row, credit or retire), and the drain slot and row go
+                                 back to it. The write register holds the flag, so no flop is
+                                 added for it.
+Drain to the count read at each  ``slot_count_q`` is loaded with the live count at the line's start,
+row read                         as before, and counts each late subentry when its write lands.
+                                 With the interlock it equals the live count at every row read.
+================================ ==================================================================
+
+The patch also adds two assertions (no merge into an entry at its retire, and
+no subentry write pending at a row retire) and checks the full flag of filled
+entries as well as waiting ones.
+
+The reference lookup in ``rtl/reference`` is not patched. ``make trace-match``
+checks the restructuring of the base revision, and the ECO revision has no
+literal form to match against.
+
+Size
+----
+
+``make eco-size`` synthesizes the base and the ECO bank with Yosys at the slow
+corner (LVT, SS), with the flow's dont-use list, and compares the units.
+Generic gates are counted before mapping. Mapping with ABC restructures each
+unit as a whole, so a changed unit's mapped count moves by more than the
+change itself. In the sequencer ABC maps about 150 more inverters and trades
+AND cells for OA cells, against 69 generic gates of change. The generic count
+is therefore the better measure of what the ECO adds.
+
+======================== ================ ================ =====
+Unit                     Generic gates    Mapped cells     Flops
+======================== ================ ================ =====
+``u_lookup``             7,967 to 8,063   7,956 to 7,991   1,851
+                         (+96)            (+35)            (+0)
+``u_sequencer``          2,962 to 3,031   4,233 to 4,428   1,176
+                         (+69)            (+195)           (+0)
+Other units              unchanged        unchanged        +0
+Bank                     +165             +230             +0
+======================== ================ ================ =====
+
+In the lookup the change is one AND-OR term per entry (32 cells once mapped,
+in the qualifiers that settle before the compare). In the sequencer it is two
+5-bit comparators, two 4-bit incrementers on the slot counts, and the
+multiplexers of the reissue. No flop is added, so the ECO adds no scan cell.
+
+Running
+-------
+
+=================== ==========================================================================
+Command             What it does
+=================== ==========================================================================
+``make eco-rtl``    copies ``rtl/`` to ``build/eco/rtl`` and applies ``rtl.patch``; an offset,
+                    fuzz or rejected hunk fails
+``make eco-test``   every bench run with ``+eco`` on the copy, and the ECO run
+                    ``+test=late_merge +eco``
+``make eco-faults`` the ECO run on the base revision and on each patch in ``faults/`` (applied
+                    after ``rtl.patch``), each of which must fail
+``make eco-size``   the size comparison above
+``make eco-patch``  writes ``rtl.patch`` again from an edited ``build/eco/rtl``
+=================== ==========================================================================
+
+The bench runs are described in the testbench notes (*Purchasel-MSHR
+testbench*, section "ECO revision"). The
+ECO revision's bench has thirteen runs: the twelve of the base with ``+eco``,
+and ``late_merge``.
