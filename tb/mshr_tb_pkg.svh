@@ -18,6 +18,9 @@ package mshr_tb_pkg;
   bit trace_on = 0;
   int error_count = 0;
 
+  // Revision under test: +eco selects the ECO revision's late merges
+  bit eco_revision = 0;
+
   // Report one failed check, and end the run once too many have failed
   function automatic void fail(string message);
     error_count++;

@@ -52,6 +52,7 @@ module purchasel_mshr_tb;
   real    high_ns;
   real    low_ns;
   string  test_name;
+  string  revision_name;
   longint seed;
   longint watchdog_edges;
 
@@ -1000,7 +1001,14 @@ module purchasel_mshr_tb;
       wait_quiet(4000, "short lines");
     end
 
-    // Lines of four subentries drain one row a cycle once started: each row's two words go to different ports
+    // Lines of four subentries drain one row a cycle once started: each row's two words go to different ports.
+    // They must fill after the blocking lines. The ECO revision's late merges leave the traffic before in
+    // another state, in which a fill with a shorter latency can drain one of them between the blocking lines,
+    // so there memory returns every line in order.
+    if (eco_revision) begin
+      mem_reorder = 0;
+      mem_latency_max = mem_latency_min;
+    end
     for (int bank = 0; bank < BANKS; bank++) begin
       int stalled;
       int ports [4];
@@ -1226,11 +1234,12 @@ module purchasel_mshr_tb;
       end
       if (!late) continue;
 
-      // A late request at beat 1 merges, one two edges after it waits for the retire and allocates again
+      // A late request at beat 1 merges. One two edges after it waits for the retire and allocates again, or
+      // in the ECO revision merges late, because the entry's only row is not read before then.
       late_requests(entry, 0, at_beat);
       late_requests(entry, 2, after_beat);
       for (int bank = 0; bank < BANKS; bank++)
-        if (!at_beat[bank] || after_beat[bank])
+        if (!at_beat[bank] || after_beat[bank] != eco_revision)
           fail($sformatf("bank %0d entry %0d: late request at beat 1 %s, two edges after it %s", bank, entry,
                          at_beat[bank] ? "merged" : "allocated again", after_beat[bank] ? "merged" : "allocated again"));
     end
@@ -1451,7 +1460,7 @@ module purchasel_mshr_tb;
     mem_latency_max = 10;
     wait_quiet(6000, "no free entry");
 
-    // A hit on a filled entry that cannot drain stalls, then allocates again
+    // A hit on a filled entry that cannot drain stalls, then allocates again. The ECO revision merges it late.
     begin
       logic [33:0] line;
       logic [33:0] other_line;
@@ -1474,10 +1483,19 @@ module purchasel_mshr_tb;
       if (first_read(other_line) == null) fail("a miss in another bank waited for the stalled bank");
       credit_mode[stalled] = CREDIT_ALWAYS;
       wait_quiet(4000, "draining hit");
-      expect_reads(line, 2, "hit on a draining entry after the drain");
+      expect_reads(line, eco_revision ? 1 : 2, "hit on a draining entry after the drain");
       second = last_read(line);
-      if (second != null && (second.allocator == null || second.allocator.port != 7))
+      if (!eco_revision && second != null && (second.allocator == null || second.allocator.port != 7))
         fail("the request that hit a draining entry did not allocate the new read");
+      if (eco_revision && second != null) begin
+        bit late_last;
+        late_last = 0;
+        foreach (second.members[index])
+          if (second.members[index].port == 7 && second.members[index].merged && second.members[index].last)
+            late_last = 1;
+        if (second.members.size() != 2 || !late_last)
+          fail("the request that hit a draining entry did not merge late and carry last");
+      end
     end
 
     // Prefetches: a miss, merges behind a prefetch, a prefetch hit, urgency
@@ -1599,6 +1617,194 @@ module purchasel_mshr_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // ECO revision: a late request moved across the drain of a filled entry
+
+  // Find the response record of one port's request to a line
+  function automatic request_record answer_of(logic [33:0] line, int port);
+    foreach (scoreboard.reference.reads[version]) begin
+      read_record read;
+      read = scoreboard.reference.reads[version];
+      if (read.epoch == scoreboard.reference.epoch && read.line == line)
+        foreach (read.members[index])
+          if (read.members[index].port == port) return read.members[index];
+    end
+    return null;
+  endfunction
+
+  // Check how a late request was answered: merged into the line's first read with last, or allocated a read
+  // of its own after waiting for the entry to retire. The expected outcome is 1 (merge), 0 (allocate) or -1.
+  function automatic bit late_outcome(logic [33:0] line, int port, int expect_merge, string label);
+    request_record late;
+    read_record first;
+    bit merged;
+    late = answer_of(line, port);
+    first = first_read(line);
+    if (late == null || first == null) begin
+      fail($sformatf("%s: line %09h has no answer for port %0d", label, line, port));
+      return 0;
+    end
+    merged = scoreboard.reference.reads_of_line(line) == 1;
+    if (merged && !(late.merged && late.last))
+      fail($sformatf("%s: late merge answered with merged %0d last %0d, expected both set", label, late.merged,
+                     late.last));
+    if (!merged && (scoreboard.reference.reads_of_line(line) != 2 || late.merged || !late.last))
+      fail($sformatf("%s: %0d reads, late request answered with merged %0d last %0d, expected its own read",
+                     label, scoreboard.reference.reads_of_line(line), late.merged, late.last));
+    if (expect_merge >= 0 && int'(merged) != expect_merge) begin
+      string expected;
+      expected = "merge late";
+      if (expect_merge == 0) expected = "wait for the retire and allocate again";
+      fail($sformatf("%s: the late request %s, expected it to %s", label, outcome_text(merged), expected));
+    end
+    return merged;
+  endfunction
+
+  function automatic string outcome_text(bit merged);
+    if (merged) return "merged";
+    return "allocated again";
+  endfunction
+
+  // Let a port spend every credit it holds, so that its response buffer fills from the next word on
+  task automatic spend_credits(int port, int bank, logic [31:0] salt);
+    credit_mode[port] = CREDIT_NONE;
+    step(2);
+    for (int index = 0; index < pe_unused_credits[port]; index++)
+      push(port, line_in_bank(bank, salt + 32'(index / 8)), 4'(index % 8));
+    wait_quiet(3000, "spend credits");
+    if (pe_unused_credits[port] != 0)
+      fail($sformatf("port %0d still holds %0d credits", port, pe_unused_credits[port]));
+  endtask
+
+  task automatic test_late_merge();
+    int trial;
+    int withheld_rows [3];
+    credits_all(CREDIT_ALWAYS);
+    mem_latency_min = 6;
+    mem_latency_max = 6;
+    mem_reorder = 0;
+    mem_interleave = 0;
+    trial = 0;
+    withheld_rows = '{3, 4, 5};
+
+    // Credits present. An idle bank reads the line in the two cycles after the filled edge and one row a cycle
+    // after that, so the final row of count subentries is read ceil(count / 2) + 2 cycles after the filled edge.
+    // A request accepted that many edges after beat 1 still merges, and the row is read again. One accepted an
+    // edge later meets the final row in the read stage, waits for the retire and allocates again.
+    for (int count = 0; count <= 4; count++) begin
+      int window;
+      window = count == 0 ? 0 : (count + 1) / 2 + 2;
+      for (int offset = -1; offset <= window + 2; offset++) begin
+        logic [33:0] line;
+        longint target;
+        int bank;
+        int late_port;
+        request_record late;
+        bit merged;
+        bank = trial % BANKS;
+        late_port = 8 + bank;
+        trial++;
+
+        // Allocate with a prefetch, or with count demand requests from ports 0 and up
+        wait_quiet(2000, "late merge setup");
+        line = line_in_bank(bank, random_upper());
+        mem_hold_until[line] = edge_index + 1000;
+        if (count == 0) push(0, line, 4'd0, 2'b01);
+        for (int index = 0; index < count; index++) push(index, line, 4'(index));
+        while (first_read(line) == null) step(1);
+        step(8);
+
+        // Release the line so that beat 1 is taken offset edges before the late request
+        target = edge_index + 12;
+        push(late_port, line, 4'd9, 2'b00, 0, target);
+        mem_hold_until[line] = target - offset - 1;
+        wait_quiet(2000, "late merge");
+
+        late = answer_of(line, late_port);
+        if (late != null && first_read(line) != null && late.accept_edge - first_read(line).beat1_edge != offset)
+          fail($sformatf("late merge trial %0d: late request accepted at edge %0d, beat 1 at edge %0d, not %0d apart",
+                         trial, late.accept_edge, first_read(line).beat1_edge, offset));
+        merged = late_outcome(line, late_port, int'(offset <= window),
+                              $sformatf("%0d subentries, late request %0d edges after beat 1, credits present", count,
+                                        offset));
+        $display("late merge: bank %0d, %0d subentries, late request %0d edges after beat 1: %s", bank, count, offset,
+                 outcome_text(merged));
+      end
+    end
+
+    // Credits withheld. Port q has no credit and a full response buffer, so its rows fill the bank's skid and
+    // take every drain credit. Behind blocked rows of q, entry E has three subentries for ports with credits.
+    // With three blocked rows E's final row waits in the read stage, with four its first row does, and with
+    // five E has not been read. A late request to E made while the drain stands must merge unless E's final
+    // row waits. Made some edges after q's credits return, it merges until E's final row has been read and
+    // allocates again from then on.
+    foreach (withheld_rows[shape]) begin
+      int blocked;
+      bit merged_before;
+      bit seen_allocate;
+      blocked = withheld_rows[shape];
+      merged_before = 1;
+      seen_allocate = 0;
+      for (int after = -16; after <= 20; after++) begin
+        logic [33:0] entry_line;
+        logic [31:0] salt;
+        longint release_edge;
+        int bank;
+        int stalled;
+        int late_port;
+        int expect_merge;
+        bit merged;
+        string when;
+        if (after > -16 && after < 0) continue;
+        bank = trial % BANKS;
+        stalled = 12 + bank;
+        late_port = 8 + bank;
+        salt = 32'hEC00_0000 + 32'(trial * 64);
+        trial++;
+
+        // Stop port q's credits and fill its response buffer, then queue the blocked rows and entry E
+        spend_credits(stalled, bank, salt);
+        for (int index = 0; index < 32; index++)
+          push(stalled, line_in_bank(bank, salt + 32'h20 + 32'(index / 8)), 4'(index % 8));
+        for (int index = 0; index < 2 * blocked; index++)
+          push(stalled, line_in_bank(bank, salt + 32'h30 + 32'(index / 2)), 4'(index % 2));
+        while (pe_queue[stalled].size() != 0 || pe_req_valid[stalled]) step(1);
+        entry_line = line_in_bank(bank, salt + 32'h3F);
+        for (int index = 0; index < 3; index++) push(4 + index, entry_line, 4'(index), 2'b00, 0, edge_index + 2);
+        while (scoreboard.reference.reads_of_line(entry_line) == 0 || scoreboard.reference.unfilled_reads() != 0)
+          step(1);
+        step(40);
+
+        // Send the late request while the drain stands, or after the credits return
+        release_edge = edge_index + 20;
+        push(late_port, entry_line, 4'd9, 2'b00, 0, after < 0 ? edge_index + 2 : release_edge + after);
+        wait_until_edge(release_edge);
+        credit_mode[stalled] = CREDIT_ALWAYS;
+        while (scoreboard.outstanding[stalled].num() != 0) step(1);
+        credit_mode[stalled] = CREDIT_NONE;
+        wait_quiet(3000, "late merge with credits withheld");
+
+        // Expect the outcome of a standing drain, then one switch from merging to allocating
+        if (after < 0) expect_merge = int'(blocked >= 4);
+        else if (!merged_before) expect_merge = 0;
+        else if (after == 0) expect_merge = 1;
+        else expect_merge = -1;
+        when = "while the drain stands";
+        if (after >= 0) when = $sformatf("%0d edges after the credits return", after);
+        merged = late_outcome(entry_line, late_port, expect_merge, $sformatf("%0d blocked rows, late request %s", blocked, when));
+        merged_before = merged_before & merged;
+        if (!merged) seen_allocate = 1;
+        $display("late merge: bank %0d, %0d blocked rows, late request %s: %s", bank, blocked, when,
+                 outcome_text(merged));
+      end
+      if (!seen_allocate)
+        fail($sformatf("%0d blocked rows: the late request merged at every position, the sweep never reached the retire",
+                       blocked));
+    end
+    for (int port = 0; port < PORTS; port++) credit_mode[port] = CREDIT_ALWAYS;
+    $display("late merge: %0d trials, %0d late merges", trial, scoreboard.reference.late_merges);
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection
 
   initial begin
@@ -1611,6 +1817,7 @@ module purchasel_mshr_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace_on = $test$plusargs("trace");
+    eco_revision = $test$plusargs("eco");
     stimulus_random = new(seed * 64'd1_000_003 + 64'(test_name.len()));
     scoreboard = new();
     for (int port = 0; port < PORTS; port++) begin
@@ -1619,7 +1826,9 @@ module purchasel_mshr_tb;
       credit_delay[port] = 0;
       credit_early[port] = 0;
     end
-    $display("run %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    revision_name = "base";
+    if (eco_revision) revision_name = "ECO";
+    $display("run %s, seed %0d, period %0.3f ns, %s revision", test_name, seed, period_ns, revision_name);
 
     // Start from a reset of minimum length
     step(4);
@@ -1636,6 +1845,7 @@ module purchasel_mshr_tb;
       "backpressure": test_backpressure();
       "latency": test_latency();
       "random": test_random();
+      "late_merge": test_late_merge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -72,6 +72,7 @@ package mshr_reference_pkg;
     int            reads_of [longint];
     int            stray_beats;
     int            malformed_beats;
+    int            late_merges;
     int            config_packets;
     int            config_applied_count;
 
@@ -82,6 +83,7 @@ package mshr_reference_pkg;
       request_count = 0;
       stray_beats = 0;
       malformed_beats = 0;
+      late_merges = 0;
       config_packets = 0;
       config_applied_count = 0;
       reset();
@@ -296,6 +298,14 @@ package mshr_reference_pkg;
       if (data != predict_data(read, request))
         fail($sformatf("port %0d tag %03h line %09h word %0d: data %08h, expected %08h", request.port,
                        request.tag, request.line, request.word, data, predict_data(read, request)));
+
+      // A request accepted after beat 1 is looked up after the filled edge. Only the ECO revision merges it.
+      if (request.accept_edge > read.beat1_edge) begin
+        late_merges++;
+        if (!eco_revision)
+          fail($sformatf("port %0d tag %03h line %09h: accepted at edge %0d, answered from the read whose beat 1 came at edge %0d",
+                         request.port, request.tag, request.line, request.accept_edge, read.beat1_edge));
+      end
       request.merged = status[1];
       request.last = status[0];
       read.members.push_back(request);
@@ -329,6 +339,7 @@ package mshr_reference_pkg;
         end
       $display("reference model: %0d reads checked, %0d configuration packets, %0d applied, %0d stray and %0d malformed beats",
                checked, config_packets, config_applied_count, stray_beats, malformed_beats);
+      if (eco_revision) $display("reference model: %0d late merges", late_merges);
     endfunction
 
     // Check one read once its responses are all in
