@@ -302,3 +302,61 @@ a row go in the same cycle when they are for different ports, and lane 0
 first when they are for the same port. A row leaves the skid when both of its
 words are written. A buffered word is sent on ``pe_resp`` when the port holds
 a credit.
+
+ECO revision
+------------
+
+The ECO revision belongs to the next stepping, and both revisions ship. Its
+RTL is the base RTL with the patch in ``eco/`` applied (``make eco-rtl``). It
+changes one lookup outcome: a request that hits a line which has filled but is
+still draining no longer waits for the entry to retire. Everything else in this
+document holds for both revisions, and the ports are the same.
+
+In the ECO revision the row "Hit on a filled entry that is still draining" of
+the lookup outcomes is replaced by these three. A prefetch hit is still
+accepted with no effect.
+
+============================================== ====================================================
+Case                                           Outcome (ECO revision)
+============================================== ====================================================
+Hit on a filled entry with room that is not    Merges as a late subentry. The entry drains it after
+retiring                                       the subentries that merged before it.
+Hit on a filled entry that is full and not     Parks and sets ``port_blocked``, as for a full
+retiring                                       waiting entry. It replays after the retire, then
+                                               misses and allocates.
+Hit on a retiring entry                        Stalls the input queue until the entry retires. The
+                                               request then misses and allocates.
+============================================== ====================================================
+
+An entry is retiring from the cycle after the bank has read its final row of
+subentries until the edge at which that row leaves for the top. An entry with
+no subentry is retiring in the one cycle in which it reaches the head of the
+sequencer. A row waits for a drain-row credit, so while the top withholds them
+an entry can stay retiring for many cycles. The subentry limit counts late
+merges too.
+
+At the ports this gives a fixed window when nothing else holds the bank. Let
+beat 1 of a line be taken on ``mem_fill`` at edge *f*, and let its entry hold
+*n* subentries. With drain credits at hand, a demand request for the line that
+is accepted on ``pe_req`` up to edge *f* + ceil(*n*/2) + 2 merges late (up to
+edge *f* for *n* = 0, as in the base revision). One accepted an edge later
+waits and allocates a new read. A request that is looked up in the same cycle
+as the final row read still merges: the bank reads that row again two cycles
+later with the late subentry in it, so the row's responses come two cycles
+later than they otherwise would.
+
+Responses differ from the base revision as follows.
+
+* A late subentry is answered from the read that has already filled, with
+  ``merged`` set. No new read is sent for it.
+* ``last`` goes on the final subentry by the count at the time its row is
+  read, so a late merge moves ``last`` from the response that would have
+  carried it to the late one. It is still on exactly one response per entry
+  that held a subentry.
+* The order rule stands: for one port, responses from one bank follow entries
+  in fill order and subentries in merge order. A late request takes the place
+  of its line's entry in that order, so it can be answered before requests
+  that its port sent earlier to lines of the same bank that fill later. The
+  base revision answers it from a new read, in that read's place.
+* A request behind a late merge in the bank's input queue is looked up without
+  waiting for the draining entry, so its read can leave earlier.
