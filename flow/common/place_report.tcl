@@ -14,7 +14,11 @@ if {[string index $stage 0] >= 4} {
 }
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[string index $stage 0] >= 5} {
+if {$stage eq "5_1_grt"} {
+  # Estimate from the global route, which has no wires to extract
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -global_routing
+} elseif {[string index $stage 0] >= 5} {
   # Extract the routed wires, since estimates no longer apply
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
