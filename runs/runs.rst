@@ -126,3 +126,12 @@ in this folder under its number.
      - 0
      - DRC and LVS pass; 9 slew pins over on the scan_en tree
      - 55.4%
+   * - 014
+     - purchasel_mshr, 100 um spine, partition views of run 012
+     - global route (detailed route stopped, out of memory)
+     - -52.6 (global route)
+     - -410.6
+     - -5.0
+     - 0
+     - n/a
+     - 69.0% (cells and macros over the core), 47,152 cells
