@@ -126,6 +126,15 @@ in this folder under its number.
      - 0
      - DRC and LVS pass; 9 slew pins over on the scan_en tree
      - 55.4%
+   * - 013
+     - mshr_bank, scan_en bound by the shift period, strap pair beside the subentry RAM
+     - sign-off, whole (SIGNOFF PASS)
+     - +13.4
+     - 0
+     - +5.6
+     - 0
+     - DRC and LVS pass; slew pass
+     - 55.2%
    * - 014
      - purchasel_mshr, 100 um spine, partition views of run 012
      - global route (detailed route stopped, out of memory)
