@@ -53,7 +53,10 @@ section Reset). A cluster may grant response credits only after it has seen
 Scan
 ----
 
-Scan is mux-D with ``scan_en`` as the shift enable. There are 52 chains:
+Scan is mux-D with ``scan_en`` as the shift enable. The tester must hold
+``scan_en`` for a whole shift period (10 ns) before the capture edge and
+after it, because its buffer tree is built for that period and not for the
+functional clock (1.35 ns at SS to the last flop of a partition in run 013). There are 52 chains:
 nine per partition, on top ports ``scan_in[9*b+8 : 9*b]`` for bank ``b``, and
 16 through the top's own flops. Chains hold at most 480 flops, so that a later
 ECO can add flops under the 500 limit. The SDFH flops have only an inverted
