@@ -17,6 +17,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/purchasel_mshr.sdc
 # Partition views and the response RAM
 export BANK_VIEWS = $(WORK_HOME)/mshr_bank/views
 export MACRO_LEFS = $(ASAP7_DIR)/lef/fakeregfile_32x46.lef $(BANK_VIEWS)/mshr_bank.lef
+export ADDITIONAL_GDS = $(WORK_HOME)/results/asap7/mshr_bank/base/6_final.gds
 export MACRO_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeregfile_32x46.lib
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(BANK_VIEWS)/mshr_bank_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BANK_VIEWS)/mshr_bank_slow.lib
