@@ -77,9 +77,11 @@ proc output_of {inst} {
 }
 
 # Tell whether a net leads on, through buffers and inverters, to a chain element
+# Hold repair on the routed top strings up to a few dozen buffers on one
+# scan link, so the search goes 64 cells deep.
 proc leads_on {net depth} {
   global block_chains
-  if {$net eq "NULL" || $depth > 8} {
+  if {$net eq "NULL" || $depth > 64} {
     return 0
   }
   if {[scan_output $net] ne ""} {
