@@ -32,11 +32,13 @@ Power
 -----
 
 The top's grid is fed from a bump grid on M9, which is an assumption of these
-notes: one bump on each M9 supply strap every 43.2 um along it, with the VDD
-and VSS straps interleaved at a 21.6 um pitch. The points are generated from
-the grid by ``scripts/bump_sources.tcl`` and given to the sign-off as the
-power sources. If your package has another bump pitch, run the script with
-``BUMP_PITCH_Y`` set and the sign-off again. The static drop limit of 3% per
+notes: for each supply, one bump every 43.2 um along an M9 strap, on M9 straps
+21.6 um apart. The grid's M9 straps are 10.8 um apart, so each supply's bumps
+sit on every other strap of it, and a VDD and a VSS bump stand 2.2 um apart.
+The points are generated from the grid by ``scripts/bump_sources.tcl`` and
+given to the sign-off as the power sources. If your package has another bump
+pitch, run the script with ``BUMP_PITCH_X`` and ``BUMP_PITCH_Y`` set and the
+sign-off again. The static drop limit of 3% per
 rail is shared as 1% inside a partition and 2% from the bumps to the partition
 pins and top cells.
 

@@ -144,3 +144,12 @@ in this folder under its number.
      - 0
      - n/a
      - 69.0% (cells and macros over the core), 47,152 cells
+   * - 015
+     - purchasel_mshr, clean rebuild of bf70a04 with its partition
+     - routed, GDS, sign-off whole (SIGNOFF FAIL, 23 checks pass)
+     - -34.1
+     - -332.6 (27 endpoints)
+     - -24.5 (SS), -18.5 (FF)
+     - 0
+     - DRC and LVS pass, 0 router violations
+     - 70,354 um2 die; 108,987 cells over both levels

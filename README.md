@@ -7,37 +7,49 @@ read per line to memory and returns each requested 32-bit word to its port when 
 `purchasel_mshr` holds four copies of the hardened partition `mshr_bank`, 16 response buffers and the
 crossbars between them.
 
-![Routed partition](runs/004-bank-routed-trial.png)
+![Placed top of the clean rebuild, run 015](runs/015-top-first-signoff.png)
 
-**Status: not signed off.** The partition `mshr_bank` is routed on its 113.4 by 87.48 um die and has been
-through three whole sign-off runs (runs 005, 006 and 012). In the last, 26 checks pass and one fails:
-electrical, with nine pins of the scan enable's buffer tree up to 10 ps over the 320 ps slew limit, which
-stands in signoff/pending. The top `purchasel_mshr` is placed and its
-clock tree built, but its global route does not converge: the spine's west half and the area over the
-partitions overflow (runs 007 and 010), so the top has no routed database, and its whole sign-off, flat
-timing and IR drop are open. The RTL is not frozen. Figures below name their run; runs/runs.rst has them all.
+**Status: not signed off.** The partition `mshr_bank` passes its whole sign-off: SIGNOFF PASS, 27 checks,
+in run 013 (the scripts of commit 27a9ed5, built in a work folder of its own). The top `purchasel_mshr` has
+been routed and streamed with its four partitions, and its first whole sign-off ran in run 015 on a clean
+rebuild of commit bf70a04: 23 checks pass, among them DRC, LVS, routing, gatesim, equivalence, bench,
+coverage and mutants; structure, IR drop, slack, clocks, electrical, levels and record fail, and those rows
+stand in signoff/pending. The top's grid and clock-tree balance have been reworked since (run 015's
+record gives the diagnosis); the top run that measures them is open. RTL freeze is declared below.
+Figures name their run; runs/runs.rst has them all.
+
+## RTL freeze
+
+The RTL is frozen at commit 1ed5d99, the last commit that changed rtl/. The routed runs of both levels
+(runs 013 and 015) and their sign-off checks of function, equivalence and structure asked for no RTL
+change. From here an RTL change needs a reason from a report, a review row or a failing test, named in
+its commit. The ECO revision is kept apart as a patch in eco/ and does not touch the frozen RTL.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, partition | 1.111 ns at SS 0.63 V, OCV 5% | setup +22.4 ps, hold +3.0 ps (sign-off, routed, all corners and modes) | 012 |
-| Partition slew | Liberty limits | 9 pins over 320 ps at SS on the scan_en tree, worst 330 ps (pending) | 012 |
-| Clock, top | 1.111 ns at SS 0.63 V, OCV 5% | placed +81.1 ps (81 um spine); after the clock tree -48.4 ps, hold -5.4 ps (50 um spine) | 007 |
-| Top routing | no overflow | 12,630 overflowed GCells (50 um spine), about 16,000 (81 um), open | 007, 010 |
+| Clock, partition | 1.111 ns at SS 0.63 V, OCV 5% | setup +13.4 ps, hold +5.6 ps (sign-off, routed, all corners and modes) | 013 |
+| Clock, top | 1.111 ns at SS 0.63 V, OCV 5% | setup -34.1 ps (27 endpoints), hold -24.5 ps SS, -18.5 ps FF (sign-off, routed); open | 015 |
+| Port register skew, top | within 5% of the period (55.6 ps) of the mean | 128 ps, 839 of 2,955 port registers over; open | 015 |
+| Clock-pin slew, top | 60 ps at TT | 61.3 ps on 5 of 7,380 pins; open | 015 |
+| Top routing | no overflow, no router violations | 0 overflow, 0 violations, DRC and LVS pass | 015 |
+| Partition routing | as above | 0 violations, DRC and LVS pass | 013 |
+| Static IR drop | 1% partition, 2% top | 0.87% partition; top 8.45% at a response RAM, open | 013, 015 |
+| Slew and capacitance | Liberty limits | partition pass; top 2 output buffers at 327.5 ps against 320 ps, open | 013, 015 |
 | Requests per cycle | 4 | 4 (`bench_requests_per_cycle`) | sign-off bench, both levels |
 | Fill lines per cycle | 0.5 | 0.5 | sign-off bench |
 | Fill words per cycle | 8 | 8 | sign-off bench |
 | Miss latency | at most 6 cycles | 5 edges from acceptance to `mem_req` | bench run `latency` |
 | Trace match | restructured = base, cycle for cycle | all 12 runs identical | `make trace-match` |
-| Partition cells | about 21,000 | 21,530 at synthesis (4,180 flops), 2 SRAMs | 006 |
-| Top cells | about 18,000 | 32,510 at synthesis (7,316 flops), 16 SRAMs | 002 |
-| Partition utilization | 56% | 55.4% routed, 113.4 by 87.48 um die | 012 |
-| SLVT share | at most 35% | 10.0% partition (routed), 12.3% top (placed) | 004, own check |
-| Static IR drop | 1% partition, 2% top | 0.81% partition; top open | 012 |
-| Partition DRC, LVS, routing, gatesim, equivalence | clean | pass | 012 |
-| Scan chains | at most 500, balanced | 52 chains of 457 to 465 flops | `make scan-shift` |
-| Coverage, mutants | 90%; 85% and 70% | pass at both levels (30/30 and 19/20 partition, 27/30 and 20/20 top) | sign-off function checks |
+| Partition cells | about 21,000 | 21,530 at synthesis (4,180 flops), 23,675 routed, 2 SRAMs | 013 |
+| Top cells | about 18,000 | 32,372 at synthesis (7,316 flops), 16 SRAMs; 108,987 over both levels | 015 |
+| Power | from the sustained workload | top 184.4 mW at TT (each partition 19.3 mW of it) | 015 |
+| Partition utilization | 56% | 55.2% routed, 113.4 by 87.48 um die (9,920 um2), core 112.32 by 86.4 um (9,704 um2) | 013 |
+| Top outline | | 252.2 by 278.96 um die (70,354 um2), core 251.12 by 277.88 um (69,781 um2) | 015 |
+| SLVT share | at most 35% | 10.7% partition (routed) | 013 |
+| Scan chains | at most 480 flops, balanced | 52 chains of 457 to 465 flops | `make scan-shift` |
+| Coverage, mutants | 90%; 85% and 70% | pass at both levels | 013, 015 |
 | Channel between partitions | at most 10 um | 5.412 um | `make check-targets` |
 
 `ENTRIES` is 32. The partition comes within 3% of its planned 21,000 cells at 32 entries. The top is about 80%
@@ -46,17 +58,21 @@ flops), which the specification sizes by their credit loops.
 
 ## Open
 
-- The top's global route: overflow in the spine's west half and over the partitions (runs 007 and 010).
-  Until it routes, the top's clock tree balance against the partitions (its tree reaches the partition clock
-  pins about 400 ps before its own flops, against a planned 250 ps), hold, flat timing across both levels,
-  the top's IR drop, DRC and LVS are unmeasured.
-- The partition's slew on the scan enable's tree (run 012, pending). The hold miss of run 006 was closed by a
-  10 ps hold margin in the flow. The scripted hold ECO on the routed layout (`flow/common/eco_hold.tcl`) was
-  tried once and its incremental detailed route did not converge, so it is unproven.
-- The routed figures of runs 004, 006 and 012 come from trial work folders built from the committed scripts of
-  their commits (`-D flow=...`), not from a `make signoff` run.
-- `make signoff` and `make handoff` have not yet run end to end from a clean checkout.
-- RTL freeze, the ECO revision and its equivalence proof have not been started.
+- The top's sign-off items of run 015 (signoff/pending): IR drop, setup and hold, port register skew and
+  clock-pin slew, two output buffers' slew, and the levels and record checks. The fixes in the scripts since
+  run 015 (M7 at 2.7 um, M8 at 5.4 um and M9 at 10.8 um with straps over each response RAM; every clock
+  branch delayed to the latest after the tree; the unread `pe_req_pe` listed with its reason) have not yet
+  been through a routed run and sign-off.
+- Flat timing across both levels on the routed build of run 015 read setup -34.1 ps, hold -29.0 ps at SS
+  and -15.7 ps at FF (func), and -14.2 ps hold at FF in shift; the own scan-shift run on that build stopped
+  in its tracer, whose depth was raised afterwards and not yet rerun.
+- `make signoff` did not run end to end in one invocation on the clean rebuild: the top's GDS merge stopped
+  (fixed since in the top's configuration), and a rerun of the target wrote the partition views again and
+  restarted the top from synthesis. Both sign-off runs of run 015 were started by hand on its layouts.
+- The ECO revision: the RTL patch, its bench runs and interface section are in eco/; the ECO on the routed
+  layouts and its equivalence proof are not built. The ECO bench has 13 runs.
+- The scripted hold ECO on the routed layout (`flow/common/eco_hold.tcl`) was tried once and its
+  incremental detailed route did not converge, so it is unproven.
 - Mutant survivors that no port can reach are listed with their reasons in tb/README.rst.
 
 ## Using the repository
