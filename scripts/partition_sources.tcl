@@ -3,6 +3,10 @@
 # M7 supply strap of the top crosses an M6 supply strap of the partition, in
 # the partition's own coordinates.
 
+# Keep each line whole: with the default buffer, OpenROAD's stdout loses
+# characters at 4 kB boundaries of a long line.
+fconfigure stdout -buffersize 1000000
+
 set top_file $::env(TOP_DB)
 set bank_file $::env(BANK_DB)
 set instance [expr {[info exists ::env(BANK_INSTANCE)] ? $::env(BANK_INSTANCE) : "u_bank0"}]

@@ -18,33 +18,31 @@ proc register_clock_median {} {
   return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 
+# Balance the top's own branches, then time the ports from the new mean
+source $::env(PROJECT_DIR)/flow/purchasel_mshr/balance.tcl
+balance_clock_tree
+retime_after_tree
+
 # Start each partition clock pin early by the partition's own insertion delay
-# The tree builder hangs the partitions on a macro tree that reaches their
-# pins far earlier than that, so the partitions launch into the top's
-# registers too early and hold repair fills the spine. Delay buffers ahead of
-# each pin close the gap to within one buffer at the slow corner.
+# The tree builder hangs the partitions on the gates' and RAMs' tree, which
+# reaches their pins far earlier than that, so the partitions would launch
+# into the top's registers too early and hold repair would fill the spine.
+# Delay buffers ahead of each pin close the gap at the slow corner.
 set channel [open $::env(BANK_VIEWS)/mshr_bank_slow.insertion]
 set bank_insertion [string trim [read $channel]]
 close $channel
 set target [expr {[register_clock_median] - $bank_insertion}]
 puts "Clock tree: top registers at [format %.1f [register_clock_median]] ps, partition insertion $bank_insertion ps"
-set block [ord::get_db_block]
+set banks {}
 foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
-  set pin [get_pins $bank/clk]
-  set added 0
-  while {[get_property $pin arrival_max_rise] < $target - 12.0 && $added < 16} {
-    set inst [$block findInst $bank]
-    set term [$inst findITerm clk]
-    lassign [$term getAvgXY] found x y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name ${bank}_clock_delay_$added -net_name ${bank}_clock_delay_$added
-    estimate_parasitics -placement
-    incr added
-  }
-  puts "Clock tree: $bank/clk at [format %.1f [get_property $pin arrival_max_rise]] ps\
-    against [format %.1f $target] ps after $added delay buffers"
+  lappend banks [list $bank [get_pins $bank/clk] ""]
 }
+balance_branches_to $banks $target [balance_step [lindex $banks 0]]
+foreach bank $banks {
+  puts "Clock tree: [lindex $bank 0]/clk at [format %.1f [balance_branch_arrival $bank]] ps\
+    against [format %.1f $target] ps"
+}
+retime_after_tree
 
 # Repair setup and hold
 repair_timing_helper
