@@ -178,3 +178,24 @@ or make targets.
        keeps the east partitions' M5 pins on the top's tracks with the present
        column. A narrower channel needs the column's width chosen with it.
      - ``make check-targets`` (channel width).
+   * - L7
+     - The tree builder balances the top's 69 clock gates as sinks, without
+       their gated branches: in run 015 the gated registers spread from 433
+       to 780 ps at SS, 839 of the 2,955 port registers were outside the
+       port skew limit (128 ps against 55.6 ps) and hold repair added about
+       8,300 buffers.
+     - High
+     - After the tree, delay buffers ahead of each gate's clock pin, each
+       response RAM clock pin and the ungated tree's root bring every branch
+       to the latest; the partition pins follow from the balanced median
+       (``flow/purchasel_mshr/balance.tcl``).
+     - Sign-off clocks check (port_skew) on the next routed top.
+   * - L8
+     - The 16 response RAMs draw 80 mW of the top's 184 mW in two rows of the
+       spine's west half, each through one M5 strap a net: run 015 read 8.45%
+       static drop at a RAM against 2%.
+     - High
+     - M7 straps at 2.7 um, M8 at 5.4 um and M9 at 10.8 um (M8 and M9 carry
+       no signals, and M7 was 5.8% used), and M5 and M6 straps of the RAMs'
+       own; the bump points are unchanged.
+     - Sign-off ir check on the next routed top.

@@ -223,11 +223,16 @@ arrival at the registers. Every partition port gets 70% of the period outside
 partition port is registered at the edge, so that budget holds only buffers.
 The partition's clock insertion delay was planned at 250 ps at SS. The
 partition's views record the measured figure, the median clock arrival at its
-registers (258.1 ps at SS and 151.6 ps at FF in run 012). After the top's tree
-is built, delay buffers go ahead of each partition clock pin until the pin
-sits that much before the median arrival at the top's own registers at SS,
-within one buffer (about 12 ps). The partition's port budgets count from the
-clock at its own registers, as the top's do.
+registers (271.7 ps at SS and 160.1 ps at FF for run 013's partition). After
+the top's tree is built, its branches are balanced first: the tree builder
+times each of the top's 69 clock gates as a sink, without the 90 to 145 ps of
+its gated branch, which spread the top's registers over 350 ps in run 015.
+Delay buffers go ahead of each gate's clock pin, each response RAM clock pin
+and the root of the ungated registers' tree until each branch reaches the
+latest one. Then delay buffers go ahead of each partition clock pin until the
+pin sits one partition insertion delay before the median arrival at the top's
+own registers at SS, and the constraints are read again. The partition's port
+budgets count from the clock at its own registers, as the top's do.
 
 The SRAM views are typical only, so they are derated by 10%. Their 218 ps
 clock-to-output becomes 240 ps, which is why every SRAM output is registered

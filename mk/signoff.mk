@@ -8,8 +8,16 @@ layout-bank:
 	$(FLOW_BANK) finish
 
 # Write the partition's views from its final layout, one corner a session
+# The views are written again only when the final layout's content changed,
+# since newer views make ORFS start the top again from synthesis.
 views-final: layout-bank
-	$(FLOW_BANK) views VIEW_SOURCE=6_final
+	@stamp=$(FLOW_BANK_VIEWS)/6_final.sha256; \
+	hash=$$(sha256sum < $(FLOW_BANK_RESULTS)/6_final.odb | cut -d ' ' -f 1); \
+	if [ -e $(FLOW_BANK_VIEWS)/mshr_bank.lef ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "views-final: the partition's final layout is unchanged, its views stand"; \
+	else \
+	  $(FLOW_BANK) views VIEW_SOURCE=6_final && echo $$hash > $$stamp; \
+	fi
 
 # Build the top around the final partition views
 layout-top: views-final

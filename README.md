@@ -46,9 +46,9 @@ its commit. The ECO revision is kept apart as a patch in eco/ and does not touch
 | Top cells | about 18,000 | 32,372 at synthesis (7,316 flops), 16 SRAMs; 108,987 over both levels | 015 |
 | Power | from the sustained workload | top 184.4 mW at TT (each partition 19.3 mW of it) | 015 |
 | Partition utilization | 56% | 55.2% routed, 113.4 by 87.48 um die (9,920 um2), core 112.32 by 86.4 um (9,704 um2) | 013 |
-| Top outline | | 252.2 by 278.96 um die (70,354 um2), core 251.12 by 277.88 um (69,781 um2) | 015 |
+| Top outline | | 252.2 by 278.96 um die (70,354 um2), core 251.10 by 277.83 um (69,763 um2) | 015 |
 | SLVT share | at most 35% | 10.7% partition (routed) | 013 |
-| Scan chains | at most 480 flops, balanced | 52 chains of 457 to 465 flops | `make scan-shift` |
+| Scan chains | at most 480 flops, balanced | 52 chains of 461 to 465 flops (24,100 flops), all flushed: SCAN SHIFT PASS | 015, `make scan-shift` |
 | Coverage, mutants | 90%; 85% and 70% | pass at both levels | 013, 015 |
 | Channel between partitions | at most 10 um | 5.412 um | `make check-targets` |
 
@@ -64,8 +64,8 @@ flops), which the specification sizes by their credit loops.
   branch delayed to the latest after the tree; the unread `pe_req_pe` listed with its reason) have not yet
   been through a routed run and sign-off.
 - Flat timing across both levels on the routed build of run 015 read setup -34.1 ps, hold -29.0 ps at SS
-  and -15.7 ps at FF (func), and -14.2 ps hold at FF in shift; the own scan-shift run on that build stopped
-  in its tracer, whose depth was raised afterwards and not yet rerun.
+  and -15.7 ps at FF (func), and -14.2 ps hold at FF in shift. The own scan shift flushed all 52 chains of
+  that build (rerun with the tracer's depth raised).
 - `make signoff` did not run end to end in one invocation on the clean rebuild: the top's GDS merge stopped
   (fixed since in the top's configuration), and a rerun of the target wrote the partition views again and
   restarted the top from synthesis. Both sign-off runs of run 015 were started by hand on its layouts.
