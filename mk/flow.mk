@@ -45,7 +45,9 @@ define flow-restarts
 	$(call flow-restart-from,$(1),2_2_floorplan_macro,$(2)/macros.tcl $(FLOW_COMMON)/macros.tcl)
 	$(call flow-restart-from,$(1),2_4_floorplan_pdn,$(2)/pdn.tcl)
 	$(call flow-restart-from,$(1),3_3_place_gp,$(2)/place.tcl $(FLOW_COMMON)/scan.tcl $(FLOW_COMMON)/pins.tcl)
-	$(call flow-restart-from,$(1),4_1_cts,$(2)/cts.tcl $(2)/post_cts.tcl $(FLOW_COMMON)/cts.tcl)
+	$(call flow-restart-from,$(1),4_1_cts,$(2)/cts.tcl $(2)/post_cts.tcl $(FLOW_COMMON)/cts.tcl \
+	  $(wildcard $(2)/balance.tcl))
+	$(call flow-restart-from,$(1),5_1_grt,$(wildcard $(2)/grt.tcl) $(FLOW_COMMON)/asap7.mk)
 endef
 # Restart a level by hand after a change to its settings, e.g.
 # make restart-bank FROM=4_1_cts

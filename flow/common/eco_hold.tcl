@@ -22,18 +22,38 @@ report_worst_slack -min -digits 1
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin 2 -verbose
+
+# Legalize only the new cells
+# The first trial let detailed placement move routed cells as well, and the
+# incremental route then ended with about 548,000 violations. The cells that
+# were there before are locked while the new ones are placed.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Unroute every net that touches a new or moved cell
+# Unroute every net that touches a new or resized cell
 set touched 0
+set added 0
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
     continue
+  }
+  if {![dict exists $before $name]} {
+    incr added
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -47,7 +67,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched nets unrouted"
+puts "ECO: $added cells added, $touched nets unrouted"
 
 # Route the changes and fill again
 global_route -end_incremental

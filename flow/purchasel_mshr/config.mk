@@ -68,6 +68,9 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # Units coloured in the placement picture
 export REPORT_UNITS = g_port g_request g_drain g_response u_fill u_memory u_crossbar u_config
 
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt.tcl
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
