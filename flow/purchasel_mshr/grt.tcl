@@ -1,8 +1,12 @@
 # Purchasel-MSHR top global route: before the route and its repair
 
-# Repair hold at global route to 4 ps, not the 10 ps of the tree's repair
-# The hold repair after global routing held one PE input register at 4.6 ps
-# of slack, 5.4 ps short of a 10 ps margin, and kept adding buffers for it for
-# over 240 passes (45 minutes) without gaining. The tree's repair already
-# took every endpoint to 10 ps with placement parasitics.
-set ::env(HOLD_SLACK_MARGIN) 4
+# Bound the hold repair after global routing to 220 passes
+# One PE input register (g_port[14].u_buffer.entry1[7]) stayed at -5.4 ps of
+# hold, which the repair could not mend within its setup slack, while it
+# added a buffer a pass for it and so never stopped: twice it ran past 240
+# passes, one with a 10 ps margin and one with 4 ps, on the same slacks. By
+# pass 220 every other endpoint had been repaired.
+rename repair_timing_helper repair_timing_helper_unbounded
+proc repair_timing_helper {args} {
+  repair_timing_helper_unbounded -max_passes 220 {*}$args
+}
