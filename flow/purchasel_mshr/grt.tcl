@@ -1,12 +1,13 @@
 # Purchasel-MSHR top global route: before the route and its repair
 
-# Bound the hold repair after global routing to 220 passes
-# One PE input register (g_port[14].u_buffer.entry1[7]) stayed at -5.4 ps of
-# hold, which the repair could not mend within its setup slack, while it
-# added a buffer a pass for it and so never stopped: twice it ran past 240
-# passes, one with a 10 ps margin and one with 4 ps, on the same slacks. By
-# pass 220 every other endpoint had been repaired.
-rename repair_timing_helper repair_timing_helper_unbounded
+# Repair setup only after global routing
+# The hold repair there did not end: one PE input register
+# (g_port[14].u_buffer.entry1[7]) stayed at -5.357 ps while the repair added
+# a buffer a pass for it. It ran past 240 passes three times, with a 10 ps
+# and a 4 ps margin and with -max_passes 220, on the same slacks. Hold was
+# repaired to 10 ps after the tree with placement parasitics; what the routed
+# layout still misses is left to sign-off's list and the routed hold ECO.
+rename repair_timing_helper repair_timing_helper_both
 proc repair_timing_helper {args} {
-  repair_timing_helper_unbounded -max_passes 220 {*}$args
+  repair_timing_helper_both -setup {*}$args
 }
