@@ -153,3 +153,12 @@ in this folder under its number.
      - 0
      - DRC and LVS pass, 0 router violations
      - 70,354 um2 die; 108,987 cells over both levels
+   * - 016
+     - purchasel_mshr, balanced tree, denser grid, partition of run 013
+     - global route (in the flow)
+     - n/a
+     - n/a
+     - -27.6 before repair at global route
+     - 0
+     - n/a
+     - 69,763 um2 core; 67.7% placed

@@ -9,14 +9,16 @@ crossbars between them.
 
 ![Placed top of the clean rebuild, run 015](runs/015-top-first-signoff.png)
 
-**Status: not signed off.** The partition `mshr_bank` passes its whole sign-off: SIGNOFF PASS, 27 checks,
-in run 013 (the scripts of commit 27a9ed5, built in a work folder of its own). The top `purchasel_mshr` has
-been routed and streamed with its four partitions, and its first whole sign-off ran in run 015 on a clean
-rebuild of commit bf70a04: 23 checks pass, among them DRC, LVS, routing, gatesim, equivalence, bench,
-coverage and mutants; structure, IR drop, slack, clocks, electrical, levels and record fail, and those rows
-stand in signoff/pending. The top's grid and clock-tree balance have been reworked since (run 015's
-record gives the diagnosis); the top run that measures them is open. RTL freeze is declared below.
-Figures name their run; runs/runs.rst has them all.
+**Status: not signed off.** The partition `mshr_bank` passes its whole sign-off: SIGNOFF PASS, 28 checks,
+on run 013's layout with the feed points of the present top grid (its layout was rebuilt bit for bit from a
+clean clone of commit 53a5e92 with `make views-final`). The top `purchasel_mshr` was routed and streamed
+with its four partitions in run 015 (a clean rebuild of commit bf70a04), and its first whole sign-off
+passed 23 checks, among them DRC, LVS, routing, gatesim, equivalence, bench, coverage and mutants; structure,
+IR drop, slack, clocks, electrical, levels and record failed, and those rows stand in signoff/pending. The
+top's grid, clock-tree balance and repair have been reworked since (runs 015 and 016 give the diagnosis).
+Run 016, the top with those changes, is in the flow: its tree is balanced (registers within 21 ps of
+their mean with placement parasitics) and its global route has no overflow; its detailed route and
+sign-off are open. Figures name their run; runs/runs.rst has them all.
 
 ## RTL freeze
 
