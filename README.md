@@ -16,8 +16,8 @@ with its four partitions in run 015 (a clean rebuild of commit bf70a04), and its
 passed 23 checks, among them DRC, LVS, routing, gatesim, equivalence, bench, coverage and mutants; structure,
 IR drop, slack, clocks, electrical, levels and record failed, and those rows stand in signoff/pending. The
 top's grid, clock-tree balance and repair have been reworked since (runs 015 and 016 give the diagnosis).
-Run 016, the top with those changes, is in the flow: its tree is balanced (registers within 21 ps of
-their mean with placement parasitics) and its global route has no overflow; its detailed route and
+Run 016, the top with those changes, is in the flow: each register branch of its tree reaches the common
+target within 8 ps at SS with placement parasitics and its global route has no overflow; its detailed route and
 sign-off are open. Figures name their run; runs/runs.rst has them all.
 
 ## RTL freeze
