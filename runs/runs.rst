@@ -155,10 +155,10 @@ in this folder under its number.
      - 70,354 um2 die; 108,987 cells over both levels
    * - 016
      - purchasel_mshr, balanced tree, denser grid, partition of run 013
-     - global route (in the flow)
-     - n/a
-     - n/a
-     - -27.6 before repair at global route
+     - routed, GDS, sign-off whole (SIGNOFF FAIL, 24 checks pass)
+     - -18.5
+     - -59.8 (6 endpoints)
+     - -19.8 (SS), -26.4 (FF)
      - 0
-     - n/a
+     - DRC and LVS pass, 0 router violations; IR 1.36%
      - 69,763 um2 core; 67.7% placed

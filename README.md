@@ -7,18 +7,16 @@ read per line to memory and returns each requested 32-bit word to its port when 
 `purchasel_mshr` holds four copies of the hardened partition `mshr_bank`, 16 response buffers and the
 crossbars between them.
 
-![Placed top of the clean rebuild, run 015](runs/015-top-first-signoff.png)
+![Routed top, run 016](runs/016-top-balanced-tree.png)
 
 **Status: not signed off.** The partition `mshr_bank` passes its whole sign-off: SIGNOFF PASS, 28 checks,
 on run 013's layout with the feed points of the present top grid (its layout was rebuilt bit for bit from a
-clean clone of commit 53a5e92 with `make views-final`). The top `purchasel_mshr` was routed and streamed
-with its four partitions in run 015 (a clean rebuild of commit bf70a04), and its first whole sign-off
-passed 23 checks, among them DRC, LVS, routing, gatesim, equivalence, bench, coverage and mutants; structure,
-IR drop, slack, clocks, electrical, levels and record failed, and those rows stand in signoff/pending. The
-top's grid, clock-tree balance and repair have been reworked since (runs 015 and 016 give the diagnosis).
-Run 016, the top with those changes, is in the flow: each register branch of its tree reaches the common
-target within 8 ps at SS with placement parasitics and its global route has no overflow; its detailed route and
-sign-off are open. Figures name their run; runs/runs.rst has them all.
+clean clone of commit 53a5e92 with `make views-final`). The top `purchasel_mshr` is routed and streamed with
+its four partitions (run 016: balanced clock tree, denser grid). Its whole sign-off passes 24 checks, among
+them DRC, LVS, routing, IR drop (1.36%), port register skew, gatesim, equivalence, bench, coverage and
+mutants; open and in signoff/pending are slack (setup -18.5 ps, hold -26.4 ps), the clock-pin slew of one
+leaf (61.3 ps against 60), 13 slew misses and the levels check. Figures name their run; runs/runs.rst has
+them all.
 
 ## RTL freeze
 
@@ -32,13 +30,14 @@ its commit. The ECO revision is kept apart as a patch in eco/ and does not touch
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, partition | 1.111 ns at SS 0.63 V, OCV 5% | setup +13.4 ps, hold +5.6 ps (sign-off, routed, all corners and modes) | 013 |
-| Clock, top | 1.111 ns at SS 0.63 V, OCV 5% | setup -34.1 ps (27 endpoints), hold -24.5 ps SS, -18.5 ps FF (sign-off, routed); open | 015 |
-| Port register skew, top | within 5% of the period (55.6 ps) of the mean | 128 ps, 839 of 2,955 port registers over; open | 015 |
-| Clock-pin slew, top | 60 ps at TT | 61.3 ps on 5 of 7,380 pins; open | 015 |
-| Top routing | no overflow, no router violations | 0 overflow, 0 violations, DRC and LVS pass | 015 |
+| Clock, top | 1.111 ns at SS 0.63 V, OCV 5% | setup -18.5 ps (6 endpoints), hold -19.8 ps SS, -26.4 ps FF (sign-off, routed); open | 016 |
+| Port register skew, top | within 5% of the period (55.6 ps) of the mean | 51.5 ps, pass (128 ps in run 015) | 016 |
+| Clock skew and latency, top | | 96.9 ps skew, 717 ps mean latency at SS | 016 |
+| Clock-pin slew, top | 60 ps at TT | 61.3 ps on 4 of 7,380 pins; open | 016 |
+| Top routing | no overflow, no router violations | 0 overflow, 0 violations, DRC and LVS pass | 016 |
 | Partition routing | as above | 0 violations, DRC and LVS pass | 013 |
-| Static IR drop | 1% partition, 2% top | 0.87% partition; top 8.45% at a response RAM, open | 013, 015 |
-| Slew and capacitance | Liberty limits | partition pass; top 2 output buffers at 327.5 ps against 320 ps, open | 013, 015 |
+| Static IR drop | 1% partition, 2% top | 0.87% partition; top 1.36% (8.45% in run 015) | 013, 016 |
+| Slew and capacitance | Liberty limits | partition pass; top 13 pins over 320 ps at SS, worst 345.5 ps, open | 013, 016 |
 | Requests per cycle | 4 | 4 (`bench_requests_per_cycle`) | sign-off bench, both levels |
 | Fill lines per cycle | 0.5 | 0.5 | sign-off bench |
 | Fill words per cycle | 8 | 8 | sign-off bench |
@@ -46,11 +45,11 @@ its commit. The ECO revision is kept apart as a patch in eco/ and does not touch
 | Trace match | restructured = base, cycle for cycle | all 12 runs identical | `make trace-match` |
 | Partition cells | about 21,000 | 21,530 at synthesis (4,180 flops), 23,675 routed, 2 SRAMs | 013 |
 | Top cells | about 18,000 | 32,372 at synthesis (7,316 flops), 16 SRAMs; 108,987 over both levels | 015 |
-| Power | from the sustained workload | top 184.4 mW at TT (each partition 19.3 mW of it) | 015 |
+| Power | from the sustained workload | top 107.8 mW at TT (run 016); 184.4 mW in run 015, each partition 19.3 mW of it | 015, 016 |
 | Partition utilization | 56% | 55.2% routed, 113.4 by 87.48 um die (9,920 um2), core 112.32 by 86.4 um (9,704 um2) | 013 |
 | Top outline | | 252.2 by 278.96 um die (70,354 um2), core 251.10 by 277.83 um (69,763 um2) | 015 |
 | SLVT share | at most 35% | 10.7% partition (routed) | 013 |
-| Scan chains | at most 480 flops, balanced | 52 chains of 461 to 465 flops (24,100 flops), all flushed: SCAN SHIFT PASS | 015, `make scan-shift` |
+| Scan chains | at most 480 flops, balanced | 52 chains of 461 to 465 flops (24,100 flops), all flushed: SCAN SHIFT PASS | 015, 016, `make scan-shift` |
 | Coverage, mutants | 90%; 85% and 70% | pass at both levels | 013, 015 |
 | Channel between partitions | at most 10 um | 5.412 um | `make check-targets` |
 
@@ -60,21 +59,22 @@ flops), which the specification sizes by their credit loops.
 
 ## Open
 
-- The top's sign-off items of run 015 (signoff/pending): IR drop, setup and hold, port register skew and
-  clock-pin slew, two output buffers' slew, and the levels and record checks. The fixes in the scripts since
-  run 015 (M7 at 2.7 um, M8 at 5.4 um and M9 at 10.8 um with straps over each response RAM; every clock
-  branch delayed to the latest after the tree; the unread `pe_req_pe` listed with its reason) have not yet
-  been through a routed run and sign-off.
-- Flat timing across both levels on the routed build of run 015 read setup -34.1 ps, hold -29.0 ps at SS
-  and -15.7 ps at FF (func), and -14.2 ps hold at FF in shift. The own scan shift flushed all 52 chains of
-  that build (rerun with the tracer's depth raised).
-- `make signoff` did not run end to end in one invocation on the clean rebuild: the top's GDS merge stopped
-  (fixed since in the top's configuration), and a rerun of the target wrote the partition views again and
-  restarted the top from synthesis. Both sign-off runs of run 015 were started by hand on its layouts.
+- The top's sign-off misses of run 016 (signoff/pending): setup -18.5 ps on 6 clock gate enables, hold
+  -26.4 ps at FF on 155 endpoints (PE inputs and response RAM inputs), one gated leaf's clock-pin slew, 13
+  data slew misses. The hold repair after global routing did not end on this layout (run 016) and is off
+  there; the scripted ECO on the routed database (`make ... eco-hold`, now placing with the routed cells
+  locked) has not run on it.
+- The levels check: the top's make run streamed the partition's GDS again after the partition's sign-off
+  had judged it, so the top's run found no partition run for that file. The partition's sign-off was
+  started again on it; its verdict and a top run after it are open.
+- Flat timing across both levels and the targets check on run 016's layouts were started at the end of
+  the run and are not recorded here. On run 015 flat timing read setup -34.1 ps and hold -29.0 ps at SS.
+- `make signoff` end to end from a clean checkout: its partition half was rebuilt bit for bit from a clean
+  clone (53a5e92); the top half was not rebuilt from a clean clone after run 015.
 - The ECO revision: the RTL patch, its bench runs and interface section are in eco/; the ECO on the routed
   layouts and its equivalence proof are not built. The ECO bench has 13 runs.
-- The scripted hold ECO on the routed layout (`flow/common/eco_hold.tcl`) was tried once and its
-  incremental detailed route did not converge, so it is unproven.
+- Eight response RAM clock pins end 17 to 56 ps after the balance target (run 016): a delay buffer ahead
+  of a RAM pin slows it by more than the balance measured.
 - Mutant survivors that no port can reach are listed with their reasons in tb/README.rst.
 
 ## Using the repository
