@@ -15,7 +15,9 @@ clean clone of commit 53a5e92 with `make views-final`). The top `purchasel_mshr`
 its four partitions (run 016: balanced clock tree, denser grid). Its whole sign-off passes 24 checks, among
 them DRC, LVS, routing, IR drop (1.36%), port register skew, gatesim, equivalence, bench, coverage and
 mutants; open and in signoff/pending are slack (setup -18.5 ps, hold -26.4 ps), the clock-pin slew of one
-leaf (61.3 ps against 60), 13 slew misses and the levels check. Figures name their run; runs/runs.rst has
+leaf (61.3 ps against 60) and 13 slew misses. Its levels check, which failed in the whole run because the
+partition's GDS had been streamed again, passed in a levels-only run after the partition's sign-off
+judged that file (SIGNOFF PASS, 28 checks). Figures name their run; runs/runs.rst has
 them all.
 
 ## RTL freeze
@@ -64,11 +66,13 @@ flops), which the specification sizes by their credit loops.
   data slew misses. The hold repair after global routing did not end on this layout (run 016) and is off
   there; the scripted ECO on the routed database (`make ... eco-hold`, now placing with the routed cells
   locked) has not run on it.
-- The levels check: the top's make run streamed the partition's GDS again after the partition's sign-off
-  had judged it, so the top's run found no partition run for that file. The partition's sign-off was
-  started again on it; its verdict and a top run after it are open.
-- Flat timing across both levels and the targets check on run 016's layouts were started at the end of
-  the run and are not recorded here. On run 015 flat timing read setup -34.1 ps and hold -29.0 ps at SS.
+- Flat timing across both levels on run 016 (`make flat-timing`, the flow's SPEF of each level): FLAT
+  TIMING FAIL, func setup -18.5 ps and hold -18.6 ps at SS, hold -26.4 ps at FF, shift hold -26.4 ps at FF;
+  shift setup and SS hold pass. `make check-targets` on run 016: CHECK TARGETS PASS (SLVT 9.8% top, 10.4%
+  chip; channels 5.4 um; partition insertion 288.9 ps; skew across the partition pins at most +35.4 ps
+  against 55.6; IR 2.21% from the bumps to the partition's cells against 3%).
+- Every `make layout-top` streams the partition's GDS again, which changes the file that the partition's
+  sign-off judged; the partition's sign-off has to follow it, as it did for run 016.
 - `make signoff` end to end from a clean checkout: its partition half was rebuilt bit for bit from a clean
   clone (53a5e92); the top half was not rebuilt from a clean clone after run 015.
 - The ECO revision: the RTL patch, its bench runs and interface section are in eco/; the ECO on the routed
