@@ -1,6 +1,6 @@
 # Own steps inside the ORFS make session
 
-.PHONY: gp-checks place-report views
+.PHONY: gp-checks place-report views eco-route
 
 # Hold the globally placed design to the flow's checks
 # Shift mode is left to sign-off's early run: with scan_en held high, OpenSTA
@@ -27,8 +27,9 @@ views:
 	    2>&1 | tee $(LOG_DIR)/views_$$corner.log || exit 1; \
 	done
 
-# Repair the last hold misses on the routed layout, then stream it again
-eco-hold:
-	set -o pipefail; $(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/flow/common/eco_hold.tcl \
-	  2>&1 | tee $(LOG_DIR)/5_4_eco_hold.log
-	rm -f $(RESULTS_DIR)/6_*
+# Repair what the routed layout misses, as a scripted ECO on the routed
+# database: 5_route.odb in, 6_1_fill.odb out, which ORFS's finish then reports
+# and streams
+eco-route:
+	set -o pipefail; $(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/flow/common/eco_route.tcl \
+	  2>&1 | tee $(LOG_DIR)/6_0_eco_route.log

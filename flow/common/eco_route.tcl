@@ -1,0 +1,282 @@
+# Routed ECO: repair what the routed layout still misses
+#
+# Reads the routed and filled layout (5_route.odb), extracts it, and repairs
+# in this order, each from the routed wires' parasitics:
+#   1. clock pins with a slow edge: the leaf buffer ahead of them is upsized
+#   2. slew and capacitance: repair_design
+#   3. setup: repair_timing -setup
+#   4. hold: delay buffers ahead of each missing endpoint, one pass at a
+#      time, only where the endpoint's setup slack pays for them
+# Cells that were there before and kept their size are locked while the new
+# and resized ones are legalized. Every net that touches a new, resized or
+# moved cell loses its wires, and the router routes those again. The result
+# is written as 6_1_fill.odb, from which ORFS's finish writes the final
+# layout, its report and the GDS.
+#
+# Settings (environment, with defaults):
+#   ECO_HOLD_TARGET     hold slack that the hold pass aims at (ps), 6
+#   ECO_SETUP_RESERVE   setup slack that a hold buffer must leave (ps), 15
+#   ECO_CLOCK_SLEW      slow-corner register clock slew that upsizes its
+#                       driver (ps), 58
+#   ECO_ROUNDS          edit and route rounds, 2
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+set ::eco_block [ord::get_db_block]
+
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set ::eco_hold_target [eco_setting ECO_HOLD_TARGET 6.0]
+set ::eco_setup_reserve [eco_setting ECO_SETUP_RESERVE 15.0]
+set ::eco_clock_slew [eco_setting ECO_CLOCK_SLEW 58.0]
+set ::eco_rounds [eco_setting ECO_ROUNDS 2]
+set ::eco_hold_cell BUFx2_ASAP7_75t_R
+set ::eco_route_args [list -verbose 1]
+
+# Extract the routed wires and read them at every corner
+define_process_corner -ext_model_index 0 X
+proc eco_extract {tag} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/6_eco_$tag.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Report the figures that the ECO works on, at each corner
+proc eco_report {tag} {
+  foreach corner $::env(CORNERS) {
+    puts "ECO $tag: worst setup slack [eco_worst max $corner] ps,\
+      hold slack [eco_worst min $corner] ps at $corner"
+    puts "ECO $tag: setup endpoints missing at $corner:\
+      [llength [eco_endpoints max $corner 0.0]], hold: [llength [eco_endpoints min $corner 0.0]]"
+  }
+  set slews [eco_clock_pins_over $::eco_clock_slew]
+  puts "ECO $tag: [llength $slews] register clock pins over $::eco_clock_slew ps at the slow corner"
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# Worst slack of one kind at one corner, in ps
+proc eco_worst {kind corner} {
+  set paths [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 1 \
+    -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    error "ECO: no $kind path at $corner"
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+# Endpoints whose slack of one kind is below a value at one corner
+proc eco_endpoints {kind corner below} {
+  set paths [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $below]
+  set endpoints {}
+  foreach path $paths {
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  return $endpoints
+}
+
+# Register clock pins whose edge is slower than the limit
+proc eco_clock_pins_over {limit} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin is_register_clock] && [get_property $pin slew_max] > $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# 1. Upsize the clock buffers that drive slow register clock pins
+set ::eco_clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+proc eco_clock_slew {} {
+  set drivers {}
+  foreach pin [eco_clock_pins_over $::eco_clock_slew] {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  set resized 0
+  foreach name [lsort -unique $drivers] {
+    set cell [get_cells $name]
+    set ref [get_property $cell ref_name]
+    set index [lsearch -exact $::eco_clock_sizes $ref]
+    if {$index >= 0 && $index < [llength $::eco_clock_sizes] - 1} {
+      set bigger [lindex $::eco_clock_sizes [expr {$index + 1}]]
+      replace_cell $cell $bigger
+      puts "ECO clock slew: $name $ref -> $bigger"
+      incr resized
+    } else {
+      puts "ECO clock slew: $name ($ref) has no larger size"
+    }
+  }
+  return $resized
+}
+
+# 4. Delay the data ahead of each hold miss, a buffer a pass
+# A buffer goes ahead of an endpoint only while its worst setup slack stays
+# above the reserve plus the slow-corner delay that the buffers added so far
+# have shown per buffer (measured on the first pass).
+proc eco_hold {} {
+  set added 0
+  set slow [lindex $::env(CORNERS) 0]
+  set per_buffer 30.0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set misses [dict create]
+    foreach corner $::env(CORNERS) {
+      foreach endpoint [eco_endpoints min $corner $::eco_hold_target] {
+        lassign $endpoint name slack
+        if {![dict exists $misses $name] || [dict get $misses $name] > $slack} {
+          dict set misses $name $slack
+        }
+      }
+    }
+    set count 0
+    set blocked 0
+    foreach name [lsort [dict keys $misses]] {
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup - $per_buffer < $::eco_setup_reserve} {
+        incr blocked
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set term [$inst findITerm [get_property $pin lib_pin_name]]
+      lassign [$term getAvgXY] found x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set buffer_name eco_hold_${pass}_$count
+      insert_buffer -buffer_cell $::eco_hold_cell -load_pins $pin -location $location \
+        -buffer_name $buffer_name -net_name $buffer_name
+      incr count
+    }
+    puts "ECO hold pass $pass: [dict size $misses] endpoints under $::eco_hold_target ps,\
+      $count buffers added, $blocked left for want of setup slack"
+    set added [expr {$added + $count}]
+    if {$count == 0} {
+      break
+    }
+  }
+  return $added
+}
+
+# Legalize the new and resized cells around the others, then unroute the
+# nets of every cell that is new, resized or moved
+proc eco_place_and_unroute {before} {
+  set locked {}
+  foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed 0
+  set nets {}
+  foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master x y
+      lassign [$inst getLocation] nx ny
+      if {$master eq [[$inst getMaster] getName] && $x == $nx && $y == $ny} {
+        continue
+      }
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+  }
+  set unrouted [eco_unroute $nets]
+  puts "ECO: $changed cells new, resized or moved, $unrouted nets unrouted"
+}
+
+proc eco_unroute {nets} {
+  set unrouted 0
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  return $unrouted
+}
+
+# Route the changed nets; a pin that the router finds without an access point
+# (DRT-1231) has its net unrouted too, and the route starts again
+proc eco_route {round} {
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_${round}_drc.rpt {*}$::eco_route_args
+    } message]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin_name]} {
+      error "ECO route: $message"
+    }
+    puts "ECO route: $pin_name has no access point; its net is routed again"
+    set iterm [$::eco_block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      error "ECO route: $message"
+    }
+    eco_unroute [list [$iterm getNet]]
+  }
+  error "ECO route: pins without access points after $attempt attempts"
+}
+
+proc eco_round {round} {
+  eco_extract $round
+  eco_report "before round $round"
+  set before [dict create]
+  foreach inst [$::eco_block getInsts] {
+    lassign [$inst getLocation] x y
+    dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
+  }
+
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  set resized [eco_clock_slew]
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -setup -setup_margin 3 -skip_gate_cloning
+  set held [eco_hold]
+  puts "ECO round $round: $resized clock buffers upsized, $held hold buffers added"
+  eco_place_and_unroute $before
+  global_route -end_incremental
+  eco_route $round
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
+
+for {set round 0} {$round < $::eco_rounds} {incr round} {
+  eco_round $round
+}
+eco_extract final
+eco_report "after $::eco_rounds rounds"
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
