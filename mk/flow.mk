@@ -47,7 +47,8 @@ define flow-restarts
 	$(call flow-restart-from,$(1),3_3_place_gp,$(2)/place.tcl $(FLOW_COMMON)/scan.tcl $(FLOW_COMMON)/pins.tcl)
 	$(call flow-restart-from,$(1),4_1_cts,$(2)/cts.tcl $(2)/post_cts.tcl $(FLOW_COMMON)/cts.tcl \
 	  $(wildcard $(2)/balance.tcl))
-	$(call flow-restart-from,$(1),5_1_grt,$(wildcard $(2)/grt.tcl) $(FLOW_COMMON)/asap7.mk)
+	$(call flow-restart-from,$(1),5_1_grt,$(wildcard $(2)/grt.tcl) $(FLOW_COMMON)/asap7.mk \
+	  $(if $(wildcard $(2)/grt.tcl),$(FLOW_COMMON)/repair.tcl))
 endef
 # Restart a level by hand after a change to its settings, e.g.
 # make restart-bank FROM=4_1_cts

@@ -20,19 +20,11 @@ views-final: layout-bank
 	fi
 
 # Build the top around the final partition views
-# The routed top goes through the scripted ECO (eco-route) before ORFS's
-# finish: it runs again when its script changed or the route is newer.
-FLOW_TOP_ECO = $(FLOW_COMMON)/eco_route.tcl
+# The routed ECO (eco-route, flow/common/eco_route.tcl) is not part of the
+# build: its detailed route on the routed top reported over a million
+# violations in its first pass even for 22 changed cells (run 017).
 layout-top: views-final
 	$(flow-top-restarts)
-	$(call flow-restart-from,$(FLOW_TOP_RESULTS),6_1_fill,$(FLOW_TOP_ECO))
-	$(FLOW_TOP) route
-	@if [ ! -e $(FLOW_TOP_RESULTS)/6_1_fill.odb ] || \
-	    [ $(FLOW_TOP_RESULTS)/5_route.odb -nt $(FLOW_TOP_RESULTS)/6_1_fill.odb ]; then \
-	  $(FLOW_TOP) eco-route; \
-	else \
-	  echo "layout-top: the routed ECO stands (6_1_fill.odb)"; \
-	fi
 	$(FLOW_TOP) finish
 
 # Sign off the partition, then the top, then run the project's own checks

@@ -13,6 +13,11 @@
 # is written as 6_1_fill.odb, from which ORFS's finish writes the final
 # layout, its report and the GDS.
 #
+# Not part of the build (mk/signoff.mk): on run 016's routed top, the detailed
+# route of this script reported about 1.07 and 1.09 million violations a
+# third of the way through its first pass, for 977 and for 22 changed cells
+# alike (run 017), and both trials were stopped.
+#
 # Settings (environment, with defaults):
 #   ECO_HOLD_TARGET     hold slack that the hold pass aims at (ps), 6
 #   ECO_SETUP_RESERVE   setup slack that a hold buffer must leave (ps), 15
@@ -26,18 +31,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 set ::eco_block [ord::get_db_block]
+source $::env(PROJECT_DIR)/flow/common/repair.tcl
 
-proc eco_setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
 set ::eco_hold_target [eco_setting ECO_HOLD_TARGET 6.0]
-set ::eco_setup_reserve [eco_setting ECO_SETUP_RESERVE 15.0]
-set ::eco_clock_slew [eco_setting ECO_CLOCK_SLEW 58.0]
 set ::eco_rounds [eco_setting ECO_ROUNDS 2]
-set ::eco_hold_cell BUFx2_ASAP7_75t_R
+set ::eco_hold_prefix eco_hold
 set ::eco_route_args [list -verbose 1]
 
 # Extract the routed wires and read them at every corner
@@ -62,111 +60,6 @@ proc eco_report {tag} {
   set slews [eco_clock_pins_over $::eco_clock_slew]
   puts "ECO $tag: [llength $slews] register clock pins over $::eco_clock_slew ps at the slow corner"
   report_check_types -max_slew -max_capacitance -violators
-}
-
-# Worst slack of one kind at one corner, in ps
-proc eco_worst {kind corner} {
-  set paths [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 1 \
-    -endpoint_path_count 1]
-  if {[llength $paths] == 0} {
-    error "ECO: no $kind path at $corner"
-  }
-  return [format %.1f [get_property [lindex $paths 0] slack]]
-}
-
-# Endpoints whose slack of one kind is below a value at one corner
-proc eco_endpoints {kind corner below} {
-  set paths [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max $below]
-  set endpoints {}
-  foreach path $paths {
-    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-  }
-  return $endpoints
-}
-
-# Register clock pins whose edge is slower than the limit
-proc eco_clock_pins_over {limit} {
-  set pins {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin is_register_clock] && [get_property $pin slew_max] > $limit} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-# 1. Upsize the clock buffers that drive slow register clock pins
-set ::eco_clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-proc eco_clock_slew {} {
-  set drivers {}
-  foreach pin [eco_clock_pins_over $::eco_clock_slew] {
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {[llength $driver] == 1} {
-      lappend drivers [get_full_name [get_cells -of_objects $driver]]
-    }
-  }
-  set resized 0
-  foreach name [lsort -unique $drivers] {
-    set cell [get_cells $name]
-    set ref [get_property $cell ref_name]
-    set index [lsearch -exact $::eco_clock_sizes $ref]
-    if {$index >= 0 && $index < [llength $::eco_clock_sizes] - 1} {
-      set bigger [lindex $::eco_clock_sizes [expr {$index + 1}]]
-      replace_cell $cell $bigger
-      puts "ECO clock slew: $name $ref -> $bigger"
-      incr resized
-    } else {
-      puts "ECO clock slew: $name ($ref) has no larger size"
-    }
-  }
-  return $resized
-}
-
-# 4. Delay the data ahead of each hold miss, a buffer a pass
-# A buffer goes ahead of an endpoint only while its worst setup slack stays
-# above the reserve plus the slow-corner delay that the buffers added so far
-# have shown per buffer (measured on the first pass).
-proc eco_hold {} {
-  set added 0
-  set slow [lindex $::env(CORNERS) 0]
-  set per_buffer 30.0
-  for {set pass 0} {$pass < 8} {incr pass} {
-    set misses [dict create]
-    foreach corner $::env(CORNERS) {
-      foreach endpoint [eco_endpoints min $corner $::eco_hold_target] {
-        lassign $endpoint name slack
-        if {![dict exists $misses $name] || [dict get $misses $name] > $slack} {
-          dict set misses $name $slack
-        }
-      }
-    }
-    set count 0
-    set blocked 0
-    foreach name [lsort [dict keys $misses]] {
-      set pin [get_pins $name]
-      set setup [get_property $pin slack_max]
-      if {![string is double -strict $setup] || $setup - $per_buffer < $::eco_setup_reserve} {
-        incr blocked
-        continue
-      }
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set term [$inst findITerm [get_property $pin lib_pin_name]]
-      lassign [$term getAvgXY] found x y
-      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-      set buffer_name eco_hold_${pass}_$count
-      insert_buffer -buffer_cell $::eco_hold_cell -load_pins $pin -location $location \
-        -buffer_name $buffer_name -net_name $buffer_name
-      incr count
-    }
-    puts "ECO hold pass $pass: [dict size $misses] endpoints under $::eco_hold_target ps,\
-      $count buffers added, $blocked left for want of setup slack"
-    set added [expr {$added + $count}]
-    if {$count == 0} {
-      break
-    }
-  }
-  return $added
 }
 
 # Legalize the new and resized cells around the others, then unroute the
@@ -261,9 +154,10 @@ proc eco_round {round} {
   set resized [eco_clock_slew]
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 3 -skip_gate_cloning
-  set held [eco_hold]
+  set held [eco_hold $::eco_hold_target]
   puts "ECO round $round: $resized clock buffers upsized, $held hold buffers added"
   eco_place_and_unroute $before
+  global_connect
   global_route -end_incremental
   eco_route $round
   filler_placement $::env(FILL_CELLS)

@@ -1,0 +1,123 @@
+# Bounded repairs shared by the top's global route and its routed ECO
+#
+# Both work on the parasitics that are loaded when they are called: the
+# global route's estimate in grt.tcl, the extracted wires in eco_route.tcl.
+# Each is bounded by construction, since the stock hold repair after global
+# routing ran without end on this top (run 016).
+
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set ::eco_hold_cell BUFx2_ASAP7_75t_R
+set ::eco_hold_prefix eco_hold
+set ::eco_setup_reserve [eco_setting ECO_SETUP_RESERVE 15.0]
+set ::eco_clock_slew [eco_setting ECO_CLOCK_SLEW 58.0]
+
+# Worst slack of one kind at one corner, in ps
+proc eco_worst {kind corner} {
+  set paths [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 1 \
+    -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    error "ECO: no $kind path at $corner"
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+# Endpoints whose slack of one kind is below a value at one corner
+proc eco_endpoints {kind corner below} {
+  set paths [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $below]
+  set endpoints {}
+  foreach path $paths {
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  return $endpoints
+}
+
+# Register clock pins whose edge is slower than the limit
+proc eco_clock_pins_over {limit} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin is_register_clock] && [get_property $pin slew_max] > $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Upsize the clock buffers that drive slow register clock pins
+set ::eco_clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+proc eco_clock_slew {} {
+  set drivers {}
+  foreach pin [eco_clock_pins_over $::eco_clock_slew] {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  set resized 0
+  foreach name [lsort -unique $drivers] {
+    set cell [get_cells $name]
+    set ref [get_property $cell ref_name]
+    set index [lsearch -exact $::eco_clock_sizes $ref]
+    if {$index >= 0 && $index < [llength $::eco_clock_sizes] - 1} {
+      set bigger [lindex $::eco_clock_sizes [expr {$index + 1}]]
+      replace_cell $cell $bigger
+      puts "ECO clock slew: $name $ref -> $bigger"
+      incr resized
+    } else {
+      puts "ECO clock slew: $name ($ref) has no larger size"
+    }
+  }
+  return $resized
+}
+
+# Delay the data ahead of each hold miss, a buffer a pass
+# A buffer goes ahead of an endpoint only while its worst setup slack stays
+# above the reserve plus the slow-corner delay that the buffers added so far
+# have shown per buffer (measured on the first pass).
+proc eco_hold {target} {
+  set added 0
+  set slow [lindex $::env(CORNERS) 0]
+  set per_buffer 30.0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set misses [dict create]
+    foreach corner $::env(CORNERS) {
+      foreach endpoint [eco_endpoints min $corner $target] {
+        lassign $endpoint name slack
+        if {![dict exists $misses $name] || [dict get $misses $name] > $slack} {
+          dict set misses $name $slack
+        }
+      }
+    }
+    set count 0
+    set blocked 0
+    foreach name [lsort [dict keys $misses]] {
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup - $per_buffer < $::eco_setup_reserve} {
+        incr blocked
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set term [$inst findITerm [get_property $pin lib_pin_name]]
+      lassign [$term getAvgXY] found x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set buffer_name ${::eco_hold_prefix}_${pass}_$count
+      insert_buffer -buffer_cell $::eco_hold_cell -load_pins $pin -location $location \
+        -buffer_name $buffer_name -net_name $buffer_name
+      incr count
+    }
+    puts "ECO hold pass $pass: [dict size $misses] endpoints under $target ps,\
+      $count buffers added, $blocked left for want of setup slack"
+    set added [expr {$added + $count}]
+    if {$count == 0} {
+      break
+    }
+  }
+  return $added
+}
+
