@@ -20,7 +20,8 @@ proc repair_timing_helper {args} {
   repair_timing_helper_both -setup {*}$args
   estimate_parasitics -global_routing
   set resized [eco_clock_slew]
-  estimate_parasitics -global_routing
+  # A second estimate here stops with EST-0104 (inconsistent parasitics
+  # state) once cells were resized, so the hold pass times on the first.
   set added [eco_hold [eco_setting HOLD_SLACK_MARGIN 10.0]]
   puts "Global route repair: $resized clock buffers upsized, $added hold buffers added"
   foreach corner $::env(CORNERS) {
