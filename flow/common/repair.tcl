@@ -121,3 +121,68 @@ proc eco_hold {target} {
   return $added
 }
 
+
+# Plan the hold buffers ahead of each endpoint under the target in one go,
+# from the timing as it stands, then insert them without timing again
+# After global routing, timing after an edit stops with EST-0104 (the
+# estimate there cannot follow edits made outside the resizer), so the
+# number of buffers for an endpoint comes from its worst deficit at each
+# corner over a buffer's delay there (10 ps fast, 25 ps slow, about what
+# BUFx2_ASAP7_75t_R adds with a short wire), and it is cut to what the
+# endpoint's setup slack pays for at the slow corner's delay with the
+# reserve left over.
+set ::eco_buffer_delay [dict create fast 10.0 slow 25.0]
+set ::eco_buffer_max 8
+proc eco_hold_plan {target} {
+  set needs [dict create]
+  foreach corner $::env(CORNERS) {
+    set delay [dict get $::eco_buffer_delay $corner]
+    foreach endpoint [eco_endpoints min $corner $target] {
+      lassign $endpoint name slack
+      set count [expr {int(ceil(($target - $slack) / $delay))}]
+      if {![dict exists $needs $name] || [dict get $needs $name] < $count} {
+        dict set needs $name $count
+      }
+    }
+  }
+  set plan {}
+  set short 0
+  set slow_delay [dict get $::eco_buffer_delay slow]
+  foreach name [lsort [dict keys $needs]] {
+    set count [expr {min([dict get $needs $name], $::eco_buffer_max)}]
+    set setup [get_property [get_pins $name] slack_max]
+    if {![string is double -strict $setup]} {
+      set setup 0.0
+    }
+    set affordable [expr {int(floor(($setup - $::eco_setup_reserve) / $slow_delay))}]
+    if {$affordable < $count} {
+      incr short
+      set count [expr {max(0, $affordable)}]
+    }
+    if {$count > 0} {
+      lappend plan [list $name $count]
+    }
+  }
+  puts "Hold plan: [dict size $needs] endpoints under $target ps,\
+    [llength $plan] get buffers, $short of them fewer than their deficit asks for want of setup slack"
+  return $plan
+}
+
+proc eco_hold_apply {plan} {
+  set added 0
+  foreach entry $plan {
+    lassign $entry name count
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set term [$inst findITerm [get_property $pin lib_pin_name]]
+    lassign [$term getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    for {set i 0} {$i < $count} {incr i} {
+      set buffer_name ${::eco_hold_prefix}_$added
+      insert_buffer -buffer_cell $::eco_hold_cell -load_pins $pin -location $location \
+        -buffer_name $buffer_name -net_name $buffer_name
+      incr added
+    }
+  }
+  return $added
+}

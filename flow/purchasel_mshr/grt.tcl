@@ -11,20 +11,20 @@ source $::env(PROJECT_DIR)/flow/common/repair.tcl
 # Run 016 then missed hold by up to 26.4 ps at FF on the routed layout, most
 # of it at response RAM inputs whose clock pins the routed wires made late,
 # which the placement's estimate after the tree had not shown.
-# The bounded hold repair adds one buffer a pass ahead of each endpoint under
-# the target, only while the endpoint's setup slack pays for it, and stops
-# after eight passes.
+# The bounded hold repair plans a number of buffers for each endpoint under
+# the target from the timing after the setup repair, as far as its setup
+# slack pays for them, and inserts them with no timing in between
+# (repair.tcl). The clock leaves with slow edges are upsized after the plan.
 set ::eco_hold_prefix grt_hold
 rename repair_timing_helper repair_timing_helper_both
 proc repair_timing_helper {args} {
   repair_timing_helper_both -setup {*}$args
   estimate_parasitics -global_routing
-  set resized [eco_clock_slew]
-  # A second estimate here stops with EST-0104 (inconsistent parasitics
-  # state) once cells were resized, so the hold pass times on the first.
-  set added [eco_hold [eco_setting HOLD_SLACK_MARGIN 10.0]]
-  puts "Global route repair: $resized clock buffers upsized, $added hold buffers added"
   foreach corner $::env(CORNERS) {
     puts "Global route repair: setup [eco_worst max $corner] ps, hold [eco_worst min $corner] ps at $corner"
   }
+  set plan [eco_hold_plan [eco_setting HOLD_SLACK_MARGIN 10.0]]
+  set resized [eco_clock_slew]
+  set added [eco_hold_apply $plan]
+  puts "Global route repair: $resized clock buffers upsized, $added hold buffers added"
 }
