@@ -15,6 +15,9 @@ source $::env(PROJECT_DIR)/flow/common/repair.tcl
 # the target from the timing after the setup repair, as far as its setup
 # slack pays for them, and inserts them with no timing in between
 # (repair.tcl). The clock leaves with slow edges are upsized after the plan.
+# In the clean build of commit b64a365 the first plan found 757 endpoints
+# under 10 ps (worst -27.6 ps slow, -23.1 ps fast) and gave all of them
+# buffers; the insertion then stopped with EST-0104.
 set ::eco_hold_prefix grt_hold
 rename repair_timing_helper repair_timing_helper_both
 proc repair_timing_helper {args} {
@@ -24,7 +27,19 @@ proc repair_timing_helper {args} {
     puts "Global route repair: setup [eco_worst max $corner] ps, hold [eco_worst min $corner] ps at $corner"
   }
   set plan [eco_hold_plan [eco_setting HOLD_SLACK_MARGIN 10.0]]
+  # Edits outside the resizer stop with EST-0104 while the parasitics come
+  # from the global route, and the global route tracks only the nets changed
+  # while it is incremental. The edits are therefore made on the placement's
+  # estimate, inside an incremental global route that routes their nets.
+  estimate_parasitics -placement
+  global_route -start_incremental
   set resized [eco_clock_slew]
   set added [eco_hold_apply $plan]
+  global_route -end_incremental
+  estimate_parasitics -global_routing
   puts "Global route repair: $resized clock buffers upsized, $added hold buffers added"
+  foreach corner $::env(CORNERS) {
+    puts "Global route repair: after the hold buffers, setup [eco_worst max $corner] ps,\
+      hold [eco_worst min $corner] ps at $corner"
+  }
 }
