@@ -162,3 +162,12 @@ in this folder under its number.
      - 0
      - DRC and LVS pass, 0 router violations; IR 1.36%
      - 69,763 um2 core; 67.7% placed
+   * - 017
+     - purchasel_mshr, routed ECO on copies of run 016's route
+     - repairs made; detailed route stopped (over a million violations at 30% of its first pass)
+     - -18.5 (flow extraction, before)
+     - n/a
+     - -20.1 (slow), -26.4 (fast), before
+     - n/a
+     - n/a
+     - n/a
