@@ -47,7 +47,7 @@ its commit. The ECO revision is kept apart as a patch in eco/ and does not touch
 | Trace match | restructured = base, cycle for cycle | all 12 runs identical | `make trace-match` |
 | Partition cells | about 21,000 | 21,530 at synthesis (4,180 flops), 23,675 routed, 2 SRAMs | 013 |
 | Top cells | about 18,000 | 32,372 at synthesis (7,316 flops), 16 SRAMs; 108,987 over both levels | 015 |
-| Power | from the sustained workload | top 107.8 mW at TT (run 016); 184.4 mW in run 015, each partition 19.3 mW of it | 015, 016 |
+| Power | from the sustained workload | 184.4 mW at TT in run 015, each partition 19.3 mW of it; run 016's 107.8 mW leaves the partitions out (Open) | 015, 016 |
 | Partition utilization | 56% | 55.2% routed, 113.4 by 87.48 um die (9,920 um2), core 112.32 by 86.4 um (9,704 um2) | 013 |
 | Top outline | | 252.2 by 278.96 um die (70,354 um2), core 251.10 by 277.83 um (69,763 um2) | 015 |
 | SLVT share | at most 35% | 10.7% partition (routed) | 013 |
@@ -63,9 +63,15 @@ flops), which the specification sizes by their credit loops.
 
 - The top's sign-off misses of run 016 (signoff/pending): setup -18.5 ps on 6 clock gate enables, hold
   -26.4 ps at FF on 155 endpoints (PE inputs and response RAM inputs), one gated leaf's clock-pin slew, 13
-  data slew misses. The hold repair after global routing did not end on this layout (run 016) and is off
-  there; the scripted ECO on the routed database (`make ... eco-hold`, now placing with the routed cells
-  locked) has not run on it.
+  data slew misses. The stock hold repair after global routing did not end on this layout (run 016); the
+  flow now repairs hold there with a bounded pass of its own (`flow/purchasel_mshr/grt.tcl`, run 018).
+- The scripted ECO on the routed database (`flow/common/eco_route.tcl`, target `eco-route`) is not part of
+  the build: on run 016's routed top its repairs ran, but its detailed route reported over a million
+  violations a third of the way through its first pass, for 977 and for 22 changed cells alike, where the
+  same route with no edit reported 244 (run 017). The cause was not found.
+- Run 016's power, 107.8 mW at TT, leaves out the four partitions: the tool counts a partition's power only
+  from its own passing run on the same GDS, which had been streamed again. Run 015 counted them (19.3 mW
+  each); run 016 with them is about 185 mW (run 017's record).
 - Flat timing across both levels on run 016 (`make flat-timing`, the flow's SPEF of each level): FLAT
   TIMING FAIL, func setup -18.5 ps and hold -18.6 ps at SS, hold -26.4 ps at FF, shift hold -26.4 ps at FF;
   shift setup and SS hold pass. `make check-targets` on run 016: CHECK TARGETS PASS (SLVT 9.8% top, 10.4%
