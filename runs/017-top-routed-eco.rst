@@ -71,3 +71,16 @@ times the partition's own 19.30 mW. The tool counts a partition's power
 only from a run of its own that passed on the same GDS, and the partition's
 GDS had been streamed again before the top's run (the levels miss of run
 016). With the partitions, run 016's power is about 185 mW at TT.
+
+Later trials (same session as run 018)
+--------------------------------------
+
+* Extraction in the script's session, then ``detailed_route`` with no edit:
+  the router's memory reached 27.3 GB at 20% of its first pass and the
+  machine's memory limit ended it (the controls above stayed near 9 GB).
+* The script with its extraction moved to a separate OpenROAD (the layout
+  written to a copy, extracted there, the SPEF read back) and the first
+  trial's edits (977 changed cells): 27.2 GB at 20%, stopped.
+
+Neither the extraction alone nor the edits alone were shown to cause it;
+the routed ECO stays out of the build.

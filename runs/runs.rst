@@ -171,3 +171,12 @@ in this folder under its number.
      - n/a
      - n/a
      - n/a
+   * - 018
+     - purchasel_mshr, make signoff from a clean clone, bounded hold repair at global route
+     - routed, GDS, sign-off whole (SIGNOFF FAIL on record; slack, clocks and electrical open; 26 checks pass)
+     - -39.1
+     - -96.5 (6 endpoints)
+     - -2.4 (FF), SS met
+     - 0
+     - DRC and LVS pass, 0 router violations; IR passes
+     - 69,763 um2 core

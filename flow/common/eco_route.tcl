@@ -16,7 +16,8 @@
 # Not part of the build (mk/signoff.mk): on run 016's routed top, the detailed
 # route of this script reported about 1.07 and 1.09 million violations a
 # third of the way through its first pass, for 977 and for 22 changed cells
-# alike (run 017), and both trials were stopped.
+# alike (run 017), and a third trial with the extraction in a separate
+# OpenROAD grew the same way.
 #
 # Settings (environment, with defaults):
 #   ECO_HOLD_TARGET     hold slack that the hold pass aims at (ps), 6
@@ -38,12 +39,27 @@ set ::eco_rounds [eco_setting ECO_ROUNDS 2]
 set ::eco_hold_prefix eco_hold
 set ::eco_route_args [list -verbose 1]
 
-# Extract the routed wires and read them at every corner
-define_process_corner -ext_model_index 0 X
+# Extract the routed wires in a session of its own and read them at every
+# corner
+# With the extraction in the ECO's own session and no edit, the router's
+# memory grew to 29 GB a fifth of the way through its first pass, where the
+# same route without extraction stayed near 9 GB (run 017). With the
+# extraction moved to a separate OpenROAD and the edits made, it grew to
+# 27 GB at the same point and was stopped, so the extraction alone does not
+# explain it.
 proc eco_extract {tag} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set odb $::env(RESULTS_DIR)/6_eco_$tag.odb
   set spef $::env(RESULTS_DIR)/6_eco_$tag.spef
-  write_spef $spef
+  set script $::env(RESULTS_DIR)/6_eco_extract.tcl
+  write_db $odb
+  set channel [open $script w]
+  puts $channel "read_db $odb"
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $channel "write_spef $spef"
+  close $channel
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+  file delete $odb
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }

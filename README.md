@@ -7,18 +7,16 @@ read per line to memory and returns each requested 32-bit word to its port when 
 `purchasel_mshr` holds four copies of the hardened partition `mshr_bank`, 16 response buffers and the
 crossbars between them.
 
-![Routed top, run 016](runs/016-top-balanced-tree.png)
+![Routed top, run 018](runs/018-top-clean-build.png)
 
-**Status: not signed off.** The partition `mshr_bank` passes its whole sign-off: SIGNOFF PASS, 28 checks,
-on run 013's layout with the feed points of the present top grid (its layout was rebuilt bit for bit from a
-clean clone of commit 53a5e92 with `make views-final`). The top `purchasel_mshr` is routed and streamed with
-its four partitions (run 016: balanced clock tree, denser grid). Its whole sign-off passes 24 checks, among
-them DRC, LVS, routing, IR drop (1.36%), port register skew, gatesim, equivalence, bench, coverage and
-mutants; open and in signoff/pending are slack (setup -18.5 ps, hold -26.4 ps), the clock-pin slew of one
-leaf (61.3 ps against 60) and 13 slew misses. Its levels check, which failed in the whole run because the
-partition's GDS had been streamed again, passed in a levels-only run after the partition's sign-off
-judged that file (SIGNOFF PASS, 28 checks). Figures name their run; runs/runs.rst has
-them all.
+**Status: not signed off.** `make signoff` rebuilt both levels from a clean clone to GDS and ran both
+sign-offs and the own checks (run 018, a clean clone of 8816257 started again in the same tree at e6d6da2
+and ac07ca3 as those commits landed; runs/018-top-clean-build.rst). The partition `mshr_bank` passes its
+whole sign-off there: SIGNOFF PASS, 28 checks. The top `purchasel_mshr` is routed and streamed with its
+four partitions; its whole sign-off passes 26 checks, among them DRC, LVS, routing, IR drop, levels,
+port register skew, gatesim, equivalence, bench, coverage and mutants. Open and in signoff/pending are
+slack (setup -39.1 ps on 6 endpoints, hold -2.4 ps at FF on 4), the clock-pin slew of one leaf
+(61.2 ps against 60) and 17 slew misses. Figures name their run; runs/runs.rst has them all.
 
 ## RTL freeze
 
@@ -61,26 +59,26 @@ flops), which the specification sizes by their credit loops.
 
 ## Open
 
-- The top's sign-off misses of run 016 (signoff/pending): setup -18.5 ps on 6 clock gate enables, hold
-  -26.4 ps at FF on 155 endpoints (PE inputs and response RAM inputs), one gated leaf's clock-pin slew, 13
-  data slew misses. The stock hold repair after global routing did not end on this layout (run 016); the
-  flow now repairs hold there with a bounded pass of its own (`flow/purchasel_mshr/grt.tcl`, run 018).
+- The top's sign-off misses of run 018 (signoff/pending): setup -39.1 ps at SS on 6 endpoints (two PE
+  input registers behind a slow input net, four clock gate enables) and -1.0 ps on one partition scan
+  output; hold -2.4 ps at FF on 4 scan inputs; the clock-pin slew of one gated leaf, 61.2 ps at TT; 17 slew
+  misses at SS up to 411.1 ps on PE input nets whose far loads gained hold buffers after their slew
+  repair. The bounded hold repair after global routing (`flow/purchasel_mshr/grt.tcl`) took hold from
+  -26.4 ps on 155 endpoints (run 016) to these 4; slew and setup repair do not yet follow it.
 - The scripted ECO on the routed database (`flow/common/eco_route.tcl`, target `eco-route`) is not part of
   the build: on run 016's routed top its repairs ran, but its detailed route reported over a million
   violations a third of the way through its first pass, for 977 and for 22 changed cells alike, where the
-  same route with no edit reported 244 (run 017). The cause was not found.
-- Run 016's power, 107.8 mW at TT, leaves out the four partitions: the tool counts a partition's power only
-  from its own passing run on the same GDS, which had been streamed again. Run 015 counted them (19.3 mW
-  each); run 016 with them is about 185 mW (run 017's record).
-- Flat timing across both levels on run 016 (`make flat-timing`, the flow's SPEF of each level): FLAT
-  TIMING FAIL, func setup -18.5 ps and hold -18.6 ps at SS, hold -26.4 ps at FF, shift hold -26.4 ps at FF;
-  shift setup and SS hold pass. `make check-targets` on run 016: CHECK TARGETS PASS (SLVT 9.8% top, 10.4%
-  chip; channels 5.4 um; partition insertion 288.9 ps; skew across the partition pins at most +35.4 ps
-  against 55.6; IR 2.21% from the bumps to the partition's cells against 3%).
+  same route with no edit reported 244 (run 017). A route after an extraction in the same session, with
+  no edit, grew to 29 GB and was ended by the machine's memory limit; with the extraction in a separate
+  OpenROAD and the edits, the route grew to 27 GB a fifth of the way through and was stopped. The cause
+  was not found.
+- Flat timing across both levels on run 018 (`make flat-timing` within `make signoff`): FLAT TIMING FAIL,
+  func setup -40.8 ps at SS, hold -1.5 ps at FF, shift hold -1.3 ps at FF; SS hold (+6.3 ps) and shift
+  setup pass. `make check-targets` on run 018: CHECK TARGETS PASS (SLVT 10.4% of the chip; channels 5.4
+  um; partition insertion 288.9 ps; skew across the partition pins at most +33.1 ps against 55.6; IR 2.28%
+  from the bumps to the partition's cells against 3%). Reset X runs and scan shift pass there too.
 - Every `make layout-top` streams the partition's GDS again, which changes the file that the partition's
   sign-off judged; the partition's sign-off has to follow it, as it did for run 016.
-- `make signoff` end to end from a clean checkout: its partition half was rebuilt bit for bit from a clean
-  clone (53a5e92); the top half was not rebuilt from a clean clone after run 015.
 - The ECO revision: the RTL patch, its bench runs and interface section are in eco/; the ECO on the routed
   layouts and its equivalence proof are not built. The ECO bench has 13 runs.
 - Eight response RAM clock pins end 17 to 56 ps after the balance target (run 016): a delay buffer ahead
