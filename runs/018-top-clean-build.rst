@@ -40,7 +40,8 @@ Sign-off
 --------
 
 Partition: ``SIGNOFF PASS mshr_bank: 28 passed`` on the GDS that the top's
-build streamed.
+build streamed. Its ``6_final.odb`` has the same SHA-256 (a460fb1ba722...)
+as run 013's layout.
 
 Top: ``SIGNOFF FAIL purchasel_mshr (not signed off): 26 passed; failed:
 record; open: slack, clocks, electrical``. DRC, LVS, routing, IR drop,
@@ -89,3 +90,14 @@ the incremental route of the buffers' nets), and give the input buffers of
 the PE ports that drive far loads a larger size. The slow clock leaf needs
 an upsizing threshold that the global route's estimate reaches, or the
 routed ECO.
+
+Recorded run
+------------
+
+``signoff run signoff/purchasel_mshr.toml -j 8 --record`` followed in the
+same tree, with run 018's pending rows: ``SIGNOFF OPEN purchasel_mshr (not
+signed off): 26 passed; open: slack, clocks, electrical``, the verdict that
+this pass expects. Its figures are in runs/signoff.csv: power 185.0 mW at
+TT (four partitions of 19.3 mW each included), IR drop 1.43% (10.0 mV),
+port register skew 50.6 ps, clock skew 97.1 ps, mean latency 719 ps at SS,
+45,904 placed cells, 68.9% utilization, 714 mm of signal wire.

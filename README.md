@@ -9,10 +9,10 @@ crossbars between them.
 
 ![Routed top, run 018](runs/018-top-clean-build.png)
 
-**Status: not signed off.** `make signoff` rebuilt both levels from a clean clone to GDS and ran both
+**Status: not signed off** (the top's verdict in run 018 with `--record`: SIGNOFF OPEN, 26 passed; open: slack, clocks, electrical). `make signoff` rebuilt both levels from a clean clone to GDS and ran both
 sign-offs and the own checks (run 018, a clean clone of 8816257 started again in the same tree at e6d6da2
 and ac07ca3 as those commits landed; runs/018-top-clean-build.rst). The partition `mshr_bank` passes its
-whole sign-off there: SIGNOFF PASS, 28 checks. The top `purchasel_mshr` is routed and streamed with its
+whole sign-off there: SIGNOFF PASS, 28 checks, on a layout bit for bit equal to run 013's. The top `purchasel_mshr` is routed and streamed with its
 four partitions; its whole sign-off passes 26 checks, among them DRC, LVS, routing, IR drop, levels,
 port register skew, gatesim, equivalence, bench, coverage and mutants. Open and in signoff/pending are
 slack (setup -39.1 ps on 6 endpoints, hold -2.4 ps at FF on 4), the clock-pin slew of one leaf
@@ -30,27 +30,27 @@ its commit. The ECO revision is kept apart as a patch in eco/ and does not touch
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, partition | 1.111 ns at SS 0.63 V, OCV 5% | setup +13.4 ps, hold +5.6 ps (sign-off, routed, all corners and modes) | 013 |
-| Clock, top | 1.111 ns at SS 0.63 V, OCV 5% | setup -18.5 ps (6 endpoints), hold -19.8 ps SS, -26.4 ps FF (sign-off, routed); open | 016 |
-| Port register skew, top | within 5% of the period (55.6 ps) of the mean | 51.5 ps, pass (128 ps in run 015) | 016 |
-| Clock skew and latency, top | | 96.9 ps skew, 717 ps mean latency at SS | 016 |
-| Clock-pin slew, top | 60 ps at TT | 61.3 ps on 4 of 7,380 pins; open | 016 |
-| Top routing | no overflow, no router violations | 0 overflow, 0 violations, DRC and LVS pass | 016 |
+| Clock, top | 1.111 ns at SS 0.63 V, OCV 5% | setup -39.1 ps (6 endpoints), hold +3.8 ps SS, -2.4 ps FF (4 endpoints) (sign-off, routed); open. Run 016: setup -18.5, hold -26.4 ps FF on 155 | 018 |
+| Port register skew, top | within 5% of the period (55.6 ps) of the mean | 50.6 ps, pass (128 ps in run 015) | 018 |
+| Clock skew and latency, top | | 97.1 ps skew, 719 ps mean latency at SS | 018 |
+| Clock-pin slew, top | 60 ps at TT | 61.2 ps on 4 of 7,380 pins; open | 018 |
+| Top routing | no overflow, no router violations | 0 overflow, 0 violations, DRC and LVS pass | 018 |
 | Partition routing | as above | 0 violations, DRC and LVS pass | 013 |
-| Static IR drop | 1% partition, 2% top | 0.87% partition; top 1.36% (8.45% in run 015) | 013, 016 |
-| Slew and capacitance | Liberty limits | partition pass; top 13 pins over 320 ps at SS, worst 345.5 ps, open | 013, 016 |
+| Static IR drop | 1% partition, 2% top | 0.87% partition; top 1.43% (8.45% in run 015) | 013, 018 |
+| Slew and capacitance | Liberty limits | partition pass; top 17 pins over 320 ps at SS, worst 411.1 ps, open | 013, 018 |
 | Requests per cycle | 4 | 4 (`bench_requests_per_cycle`) | sign-off bench, both levels |
 | Fill lines per cycle | 0.5 | 0.5 | sign-off bench |
 | Fill words per cycle | 8 | 8 | sign-off bench |
 | Miss latency | at most 6 cycles | 5 edges from acceptance to `mem_req` | bench run `latency` |
 | Trace match | restructured = base, cycle for cycle | all 12 runs identical | `make trace-match` |
 | Partition cells | about 21,000 | 21,530 at synthesis (4,180 flops), 23,675 routed, 2 SRAMs | 013 |
-| Top cells | about 18,000 | 32,372 at synthesis (7,316 flops), 16 SRAMs; 108,987 over both levels | 015 |
-| Power | from the sustained workload | 184.4 mW at TT in run 015, each partition 19.3 mW of it; run 016's 107.8 mW leaves the partitions out (Open) | 015, 016 |
+| Top cells | about 18,000 | 32,372 at synthesis (7,316 flops), 16 SRAMs, 45,904 placed; 108,987 over both levels | 018 |
+| Power | from the sustained workload | 185.0 mW at TT, each partition 19.3 mW of it (run 016's 107.8 mW left the partitions out, run 017's record) | 018 |
 | Partition utilization | 56% | 55.2% routed, 113.4 by 87.48 um die (9,920 um2), core 112.32 by 86.4 um (9,704 um2) | 013 |
-| Top outline | | 252.2 by 278.96 um die (70,354 um2), core 251.10 by 277.83 um (69,763 um2) | 015 |
+| Top outline | | 252.2 by 278.96 um die (70,354 um2), core 251.10 by 277.83 um (69,763 um2), 68.9% of the core routed | 018 |
 | SLVT share | at most 35% | 10.7% partition (routed) | 013 |
-| Scan chains | at most 480 flops, balanced | 52 chains of 461 to 465 flops (24,100 flops), all flushed: SCAN SHIFT PASS | 015, 016, `make scan-shift` |
-| Coverage, mutants | 90%; 85% and 70% | pass at both levels | 013, 015 |
+| Scan chains | at most 480 flops, balanced | 52 chains of 461 to 465 flops (24,100 flops), all flushed: SCAN SHIFT PASS | 015, 016, 018, `make scan-shift` |
+| Coverage, mutants | 90%; 85% and 70% | pass at both levels | 013, 018 |
 | Channel between partitions | at most 10 um | 5.412 um | `make check-targets` |
 
 `ENTRIES` is 32. The partition comes within 3% of its planned 21,000 cells at 32 entries. The top is about 80%
