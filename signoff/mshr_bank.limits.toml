@@ -25,3 +25,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0                   # 100 MHz shift
 uncertainty_ns = [0.008, 0.033]
+
+# Outline fixed at RTL freeze: 113.4 by 87.48 um die, about 1.3:1, sized
+# for the specification's 56% utilization of the core
+[[goal]]
+figure = "die_area_um2"
+max = 9921

@@ -1,7 +1,7 @@
 # Purchasel-MSHR top level, the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 36000                      # ceiling: twice the planned 18,000
+cells = 36000                      # ceiling, set at twice the first estimate of 18,000
 
 [limits]
 ir_drop_pct = 2.0                  # the top's share of the 3% per rail
@@ -57,3 +57,9 @@ min = 0.5
 [[goal]]
 figure = "bench_fill_words_per_cycle"
 min = 8.0
+
+# Outline fixed at RTL freeze: 252.2 by 278.96 um die, four partitions, the
+# spine and the west routing column
+[[goal]]
+figure = "die_area_um2"
+max = 70354
