@@ -53,7 +53,11 @@ set test_in [get_ports {rst_n scan_in}]
 set test_out [get_ports scan_out]
 
 # Drive and load the ports
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off views leave the driver out, so that their input arcs hold the
+# top's own delay only.
+if {![info exists ::env(VIEW_SDC)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 $pe_out
 set_load 10 [concat $mem_out $test_out]
 

@@ -2,10 +2,28 @@
 
 .PHONY: signoff layout-bank layout-top views-final
 
+FLOW_BANK_LOGS = $(FLOW_WORK)/logs/asap7/mshr_bank/$(FLOW_BANK_VARIANT)
+FLOW_TOP_LOGS = $(FLOW_WORK)/logs/asap7/purchasel_mshr/$(FLOW_TOP_VARIANT)
+
+# Stream a level's GDS only when its final layout or a merged GDS changed
+# ORFS merges the GDS again on every finish, which would change the file
+# that an earlier sign-off judged.
+# $(1) results folder, $(2) ORFS call, $(3) GDS merged into it
+define flow-stream
+	@stamp=$(1)/6_final.gds.inputs; \
+	hash=$$(cat $(1)/6_final.odb $(3) | sha256sum | cut -d ' ' -f 1); \
+	if [ -s $(1)/6_final.gds ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "$(1): the final layout is unchanged, its GDS stands"; \
+	else \
+	  rm -f $$stamp && $(2) gds && echo $$hash > $$stamp; \
+	fi
+endef
+
 # Route the partition and stream its GDS
 layout-bank:
 	$(flow-bank-restarts)
-	$(FLOW_BANK) finish
+	$(FLOW_BANK) $(FLOW_BANK_LOGS)/6_report.log $(FLOW_BANK_RESULTS)/6_final.sdc
+	$(call flow-stream,$(FLOW_BANK_RESULTS),$(FLOW_BANK))
 
 # Write the partition's views from its final layout, one corner a session
 # The views are written again only when the final layout's content changed,
@@ -23,9 +41,11 @@ views-final: layout-bank
 # The routed ECO (eco-route, flow/common/eco_route.tcl) is not part of the
 # build: its detailed route on the routed top reported over a million
 # violations in its first pass even for 22 changed cells (run 017).
+# The partition's GDS and views are read here, never written.
 layout-top: views-final
 	$(flow-top-restarts)
-	$(FLOW_TOP) finish
+	$(FLOW_TOP) $(FLOW_TOP_LOGS)/6_report.log $(FLOW_TOP_RESULTS)/6_final.sdc
+	$(call flow-stream,$(FLOW_TOP_RESULTS),$(FLOW_TOP),$(FLOW_BANK_RESULTS)/6_final.gds)
 
 # Sign off the partition, then the top, then run the project's own checks
 signoff: layout-top

@@ -64,6 +64,13 @@ export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Keep each leaf within 40 um
+# Clustered by the buffers' load alone, one gated leaf of the response
+# buffer of port 12 spread its nine registers over 52 by 20 um, and their
+# clock pins read 61.2 ps at the typical corner after routing (run 018)
+# against the specification's 60 ps.
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
 
 # Units coloured in the placement picture
 export REPORT_UNITS = g_port g_request g_drain g_response u_fill u_memory u_crossbar u_config

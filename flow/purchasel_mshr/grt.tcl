@@ -26,7 +26,10 @@ proc repair_timing_helper {args} {
   foreach corner $::env(CORNERS) {
     puts "Global route repair: setup [eco_worst max $corner] ps, hold [eco_worst min $corner] ps at $corner"
   }
-  set plan [eco_hold_plan [eco_setting HOLD_SLACK_MARGIN 10.0]]
+  # Plan hold to 15 ps here, above the flow's 10 ps
+  # Run 018 planned to 10 ps, and four scan input paths still missed hold by
+  # up to 2.4 ps at the fast corner on the routed wires.
+  set plan [eco_hold_plan 15.0]
   # Edits outside the resizer stop with EST-0104 while the parasitics come
   # from the global route, and the global route tracks only the nets changed
   # while it is incremental. The edits are therefore made on the placement's
@@ -38,8 +41,18 @@ proc repair_timing_helper {args} {
   global_route -end_incremental
   estimate_parasitics -global_routing
   puts "Global route repair: $resized clock buffers upsized, $added hold buffers added"
+
+  # Repair slew and setup again around the hold buffers
+  # In run 018 the hold buffers went onto the far loads of PE input nets
+  # after the slew repair, which left 17 pins up to 411 ps against 320 and
+  # a BUFx2 input buffer driving 36 fF at 243 ps into the worst setup path.
+  # Buffer removal stays off, so that setup repair keeps the hold buffers.
+  repair_design_helper
+  repair_timing_helper_both -setup -skip_buffer_removal
+  estimate_parasitics -global_routing
   foreach corner $::env(CORNERS) {
     puts "Global route repair: after the hold buffers, setup [eco_worst max $corner] ps,\
       hold [eco_worst min $corner] ps at $corner"
   }
+  report_check_types -max_slew -max_capacitance -violators
 }
