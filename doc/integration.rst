@@ -4,7 +4,12 @@ Purchasel-MSHR integration notes
 These notes are for you when you place one Purchasel-MSHR slice in the chip.
 The chip carries eight slices. Each is one ``purchasel_mshr`` block with its
 own clock, reset, PE-cluster ports and memory port, and the slices share
-nothing.
+nothing. Inside it sit four copies of the hardened partition ``mshr_bank``,
+which you never place yourself, since the slice's layout already holds them.
+
+The slice is not signed off. The base revision is routed and streamed, and the
+misses that stand are listed at the end of these notes. The ECO revision is not
+built yet.
 
 Outline and pins
 ----------------
@@ -16,41 +21,71 @@ Top die                      252.2 by 278.96 um, with a 100 um spine between the
 Partition die                113.4 by 87.48 um (core 112.32 by 86.4 um), four copies
 Partition placement          banks 0 (NW) and 1 (NE) at R0, banks 2 (SW) and 3 (SE) at MX
 West routing column          18 um between the die edge and the west partitions
-PE pins                      west edge, port 0 northmost, on M4 and M6
-Memory port, reset, scan     east edge, within the spine
-Clock                        west edge, at the spine centre
 Signal layers                M2 to M7 at the top, M2 to M6 inside a partition
-Supply                       M8 and M9 mesh on the top, M9 straps at a 21.6 um pitch
+Supply                       M8 and M9 mesh on the top, M9 straps 10.8 um apart per supply
 ============================ ==========================================================
+
+The slice has 2,087 signal pins, every one on the west or the east edge. Its
+abstract blocks every layer from M1 to M9 over the whole die, so no chip wire
+crosses the slice.
+
+================================ ==================================== ===========
+Pins                             Place                                Layers
+================================ ==================================== ===========
+``pe_*``, 104 per port           west edge, port 0 northmost, ports 0 M4 and M6,
+                                 to 7 above the spine's centre line   alternating
+                                 and 8 to 15 below it
+``clk``                          west edge, at the spine's centre     M4
+``mem_*``, ``rst_n``, ``scan_*`` east edge, within the spine          M4 and M6,
+                                                                      alternating
+``VDD``, ``VSS``                 the M9 straps over the whole die     M9
+================================ ==================================== ===========
+
+Inside the slice, each partition has its 501 signal pins on M5 along the edge
+that faces the spine, and its supply pins are its M6 straps, which the top's
+M7 straps join. You need this only if you time or check the slice with the
+partition's own views.
 
 The PE-cluster edge abuts the west side, so the 445 ps budget of the PE ports
 assumes a short wire. The memory port's 555 ps budget assumes the NoC router's
 flops across the die. Both budgets count from the mean clock arrival at the
 slice's port registers.
 
-Power
+Clock
 -----
 
-The top's grid is fed from a bump grid on M9, which is an assumption of these
-notes: for each supply, one bump every 43.2 um along an M9 strap, on M9 straps
-21.6 um apart. The grid's M9 straps are 10.8 um apart, so each supply's bumps
-sit on every other strap of it, and a VDD and a VSS bump stand 2.2 um apart.
-The points are generated from the grid by ``scripts/bump_sources.tcl`` and
-given to the sign-off as the power sources. If your package has another bump
-pitch, run the script with ``BUMP_PITCH_X`` and ``BUMP_PITCH_Y`` set and the
-sign-off again. The static drop limit of 3% per
-rail is shared as 1% inside a partition and 2% from the bumps to the partition
-pins and top cells.
+``clk`` enters on the west edge at the spine's centre. It carries 900 MHz in
+functional mode (``func``) and the 100 MHz shift clock (``scan_clk``) in scan
+shift (``shift``). The slice has one clock domain and builds its own tree, so
+you drive ``clk`` with a chip clock leaf and balance the chip to that pin. The
+slice's Liberty views carry the latency of its tree in their arcs.
 
-Clock and reset
----------------
+The top's tree reaches each partition clock pin early by the partition's
+insertion delay, so that the partition's registers line up with the top's.
 
-``clk`` carries 900 MHz in functional mode and the 100 MHz shift clock in scan
-shift. The slice has one clock domain. ``rst_n`` is synchronous and active
-low, and must be asserted together with the PE clusters' reset and the memory
-side's reset of the slice, for at least four cycles (the interface document,
-section Reset). A cluster may grant response credits only after it has seen
-``pe_req_ready`` high since reset ended.
+====================================== ======================== =========
+Figure                                 Value                    Run
+====================================== ======================== =========
+Partition insertion delay at SS, mean  288.9 ps (planned 250)   018
+Partition insertion delay, median      271.7 ps SS, 160.1 ps FF 013
+Top clock latency at SS, mean          719 ps                   018
+Top clock skew                         97.1 ps                  018
+Port register skew                     50.6 ps (limit 55.6)     018
+====================================== ======================== =========
+
+The medians are the figures that the partition's views record. Run 018
+rebuilt the partition bit for bit equal to run 013's layout.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is registered at the top and again
+in each partition. Assert it together with the PE clusters' reset and the
+memory side's reset of the slice, for at least four cycles (the interface
+document, section Reset). ``pe_req_ready`` and ``mem_fill_ready`` rise at the
+edge after the first one that samples ``rst_n`` high. A cluster may grant
+response credits only after it has seen ``pe_req_ready`` high since reset
+ended.
 
 Scan
 ----
@@ -58,17 +93,153 @@ Scan
 Scan is mux-D with ``scan_en`` as the shift enable. The tester must hold
 ``scan_en`` for a whole shift period (10 ns) before the capture edge and
 after it, because its buffer tree is built for that period and not for the
-functional clock (1.35 ns at SS to the last flop of a partition in run 013). There are 52 chains:
-nine per partition, on top ports ``scan_in[9*b+8 : 9*b]`` for bank ``b``, and
-16 through the top's own flops. Chains hold at most 480 flops, so that a later
-ECO can add flops under the 500 limit. The SDFH flops have only an inverted
-output, so a chain with an odd number of flops inverts its data.
+functional clock (1.35 ns at SS to the last flop of a partition in run 013).
+Chains hold at most 480 flops, so that a later ECO can add flops under the 500
+limit. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
 
-Views
------
+=============== ========================== ======= ======================= ==============
+Chains          Ports                      Count   Flops per chain         Through
+=============== ========================== ======= ======================= ==============
+0 to 35         ``[9*b+8 : 9*b]`` for bank 36      464 or 465              partition
+                ``b``                                                      ``b``
+36 to 51        ``[51:36]``                16      461 or 462              the top's
+                                                                           own flops
+=============== ========================== ======= ======================= ==============
 
-The Makefile builds the hand-off views of both levels: GDS, abstract LEF,
-Liberty for the slow, typical and fast corners (each written in a session of
-its own, since with several corners loaded the fast view gets the slow
-clock-to-output), the netlist, SPEF and SDC. The SRAM views are typical only,
-so paths through them are estimates with a 10% derate.
+The 52 chains hold 24,100 flops. Each partition chain runs straight from the
+top's ports through the partition and back. Within each level (a partition in
+its own master's coordinates) the flops are cut into strips of equal count,
+west to east, one strip per chain in port order. Each chain runs north through
+the west half of its strip and back south through the east half, and keeps the
+flops of one clock gate together. The
+stitched order is in the hand-off netlists (each flop's ``SI`` is driven by
+the previous flop's ``QN``). ``make scan-shift-write`` traces every chain into
+a chain map, and ``make scan-shift`` shifts through all of them (SCAN SHIFT
+PASS in run 018). The SDFH flops have only an inverted output, so a chain with
+an odd number of flops (465 or 461) inverts its data.
+
+Power and IR drop
+-----------------
+
+The top's grid is fed from a bump grid on M9, which is an assumption of these
+notes: for each supply, one bump every 43.2 um along an M9 strap, on M9 straps
+21.6 um apart. The grid's M9 straps are 10.8 um apart, so each supply's bumps
+sit on every other strap of it, and a VDD and a VSS bump stand 2.2 um apart.
+That gives 72 bumps for each supply. The points are generated from the grid by
+``scripts/bump_sources.tcl`` and given to the sign-off as the power sources.
+If your package has another bump pitch, run the script with ``BUMP_PITCH_X``
+and ``BUMP_PITCH_Y`` set and the sign-off again. The static drop limit of 3%
+per rail is shared as 1% inside a partition and 2% from the bumps to the
+partition pins and top cells.
+
+============================================ ============================= ============
+Figure                                       Base revision                 ECO revision
+============================================ ============================= ============
+Power at TT, sustained workload              185.0 mW, of which 19.3 mW in not built
+                                             each partition (run 018)
+Static IR drop, partition (limit 1%)         0.87% (run 013)               not built
+Static IR drop, top (limit 2%)               1.43%, 10.0 mV (run 018)      not built
+IR drop, bumps to partition cells (limit 3%) 2.28% (run 018)               not built
+============================================ ============================= ============
+
+Hand-off files
+--------------
+
+``make handoff`` writes the views of one revision of both levels into
+``build/handoff/REVISION/LEVEL/``. ``HANDOFF_REVISION`` selects ``base`` (the
+default) or ``eco``, whose routed results are the ORFS variants of the same
+names. ``FLOW_WORK`` names the flow's work folder that it reads and
+``HANDOFF_DIR`` the folder that it writes. The target builds no layout and
+writes nothing into ``FLOW_WORK``, so run ``make signoff`` first. It stops
+with ``HANDOFF FAIL`` while a level's final results are missing, which is the
+case for the ECO revision today. The ECO revision's partition views are read
+from ``mshr_bank/views_eco`` in ``FLOW_WORK`` (``HANDOFF_BANK_VIEWS``). The
+logs go to ``build/handoff/work/REVISION/``. On the base revision of run 018
+the target took 9 minutes on 4 threads, with 2.8 GB peak memory.
+
+===================== =====================================================================
+File                  Contents
+===================== =====================================================================
+``LEVEL.gds``         the final layout (the top's holds its four partitions)
+``LEVEL.lef``         the abstract, with every layer that the level uses blocked
+``LEVEL_CORNER.lib``  the timing model in mode ``func`` at ``slow`` (SS), ``typical``
+                      (TT) or ``fast`` (FF), each written in an OpenROAD session of its
+                      own, since with several corners loaded the fast view gets the
+                      slow clock-to-output
+``LEVEL.v``           the final netlist, without fill, tap and other physical-only cells
+``LEVEL_CORNER.spef`` the parasitics of the final layout for each corner
+``LEVEL_MODE.sdc``    the constraints of ``func`` or ``shift``, as read on the final layout
+``manifest.toml``     one per revision, beside the two level folders
+===================== =====================================================================
+
+The partition's GDS, LEF and Liberty are those that the partition's own build
+wrote from its final layout, and that the top was built around. The hand-off
+copies them and stops unless the stamp beside the views names the final
+database that the partition's folder holds. It writes the top's LEF and Liberty itself, with the partition's
+Liberty of the same corner loaded, and never writes the partition's build
+outputs again.
+
+The SPEF files are extracted from each level's final database with the
+platform's rules. ASAP7 ships one rules file with one model for every corner,
+so the three files carry the same parasitics, as in sign-off, which also
+extracts once for all corners. On run 018 they equal the flow's own
+extraction of the final layout, apart from the date line. The hand-off extracts them itself rather than
+take sign-off's, because sign-off empties its folder on every run. The top's
+SPEF covers the top's nets only, and the partition's covers the inside of one
+partition.
+
+The constraints (``constraints/LEVEL.sdc``) pick their mode from ``MODE``. The
+hand-off reads them in ``func`` and in ``shift`` on the final layout with the
+clocks propagated and all three corners loaded, and writes them out as plain
+SDC. Every port delay counts from the clock pin of the register nearest the
+mean clock arrival at every corner (``-reference_pin``), so the files hold only
+on this layout. Times are in ps and capacitances in fF, as in the ASAP7
+Liberty. The top's constraints set a ``BUFx2_ASAP7_75t_R`` driver on every
+input, and its Liberty is written with them, so its input arcs include that
+driver's delay. The partition's constraints leave the driver out of its views.
+
+The SRAM views of the kit are typical only, so every path through an SRAM is
+an estimate with a 10% derate. The kit's SRAMs are abstracts, so their cells in
+the GDS are empty.
+
+Manifest
+--------
+
+``scripts/handoff_manifest.py`` writes ``manifest.toml`` at the end of
+``make handoff``. It names every file with its revision, level, view, corner or
+mode, source, size and SHA-256, together with the commit of the checkout that
+ran the hand-off (``git rev-parse HEAD``) and whether its tree was clean, and
+the run that the file came from (the ORFS variant and the SHA-256 of the
+level's ``6_final.odb``). A file that is missing or empty, or one in a level
+folder that the manifest does not name, fails the target. Because the commit
+is the one that runs the hand-off, run it in the checkout that built
+``FLOW_WORK``. Two runs of the target on the results of run 018 wrote the
+same files bit for bit, except for the date line at the head of each SPEF
+file, so the SPEF checksums change from run to run. ``make handoff-case``
+empties one SPEF in a linked copy of the hand-off and expects the manifest to
+fail on it.
+
+Misses that stand
+-----------------
+
+These are the misses of the base revision in run 018, with the figures of the
+sign-off's pending list and of the project's own checks. The ECO revision is not built,
+so it has no figures yet.
+
+====================================== ======================================== =========
+Item                                   Figure                                   Limit
+====================================== ======================================== =========
+Setup at SS, top                       -39.1 ps on 6 endpoints (2 PE input      0
+                                       registers, 4 clock gate enables)
+Output setup at SS, top                -1.0 ps, ``u_bank0`` ``scan_out[0]`` to  0
+                                       ``scan_out[0]``
+Hold at FF, top                        -2.4 ps on 4 scan inputs                 0
+Clock-pin slew at TT, top              61.2 ps on 4 registers of one gated leaf 60 ps
+Slew at SS, top                        17 pins, worst 411.1 ps, on PE input     320 ps
+                                       nets whose far loads gained hold buffers
+Flat timing across both levels         func setup -40.8 ps at SS, hold -1.5 ps  0
+                                       at FF, shift hold -1.3 ps at FF
+====================================== ======================================== =========
+
+The partition passes its whole sign-off (SIGNOFF PASS, 28 checks, run 018).
+The top passes 26 checks, DRC, LVS, routing and IR drop among them.

@@ -78,3 +78,8 @@ partition-sources:
 	awk 'FNR == NR {line[$$1] = $$0; next} $$1 in line {print line[$$1]; next} {print}' \
 	  build/partition_sources.toml signoff/mshr_bank.toml > build/mshr_bank.toml
 	mv build/mshr_bank.toml signoff/mshr_bank.toml
+
+# Report what the clock derate costs on the top's worst setup paths at SS
+.PHONY: derate-report
+derate-report:
+	python3 scripts/derate_report.py build/signoff/purchasel_mshr/timing/func/SS/setup.rpt 1.111
