@@ -2,7 +2,7 @@
 
 source $::env(PROJECT_DIR)/flow/common/repair.tcl
 
-# Repair setup with the stock repair, then clock edges and hold with the
+# Repair setup with the stock repair, then hold with the
 # bounded repairs of repair.tcl, all from the global route's parasitics
 # The stock hold repair here did not end: one PE input register
 # (g_port[14].u_buffer.entry1[7]) stayed at -5.357 ps while the repair added
@@ -14,7 +14,9 @@ source $::env(PROJECT_DIR)/flow/common/repair.tcl
 # The bounded hold repair plans a number of buffers for each endpoint under
 # the target from the timing after the setup repair, as far as its setup
 # slack pays for them, and inserts them with no timing in between
-# (repair.tcl). The clock leaves with slow edges are upsized after the plan.
+# (repair.tcl). Clock leaves are not upsized here: replace_cell on the
+# placement's estimate inside the incremental route stopped with EST-0104,
+# and the tree stage keeps each leaf within 40 um instead.
 # In the clean build of commit b64a365 the first plan found 757 endpoints
 # under 10 ps (worst -27.6 ps slow, -23.1 ps fast) and gave all of them
 # buffers; the insertion then stopped with EST-0104.
@@ -36,11 +38,10 @@ proc repair_timing_helper {args} {
   # estimate, inside an incremental global route that routes their nets.
   estimate_parasitics -placement
   global_route -start_incremental
-  set resized [eco_clock_slew]
   set added [eco_hold_apply $plan]
   global_route -end_incremental
   estimate_parasitics -global_routing
-  puts "Global route repair: $resized clock buffers upsized, $added hold buffers added"
+  puts "Global route repair: $added hold buffers added"
 
   # Repair slew and setup again around the hold buffers
   # In run 018 the hold buffers went onto the far loads of PE input nets
