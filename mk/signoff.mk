@@ -38,9 +38,6 @@ views-final: layout-bank
 	fi
 
 # Build the top around the final partition views
-# The routed ECO (eco-route, flow/common/eco_route.tcl) is not part of the
-# build: its detailed route on the routed top reported over a million
-# violations in its first pass even for 22 changed cells (run 017).
 # The partition's GDS and views are read here, never written.
 layout-top: views-final
 	$(flow-top-restarts)
@@ -83,3 +80,19 @@ partition-sources:
 .PHONY: derate-report
 derate-report:
 	python3 scripts/derate_report.py build/signoff/purchasel_mshr/timing/func/SS/setup.rpt 1.111
+
+# Put each level's final placement and routing pictures side by side
+# ORFS's final report writes both; the pictures in runs/ come from here.
+PICTURE_DIR = $(CURDIR)/build/pictures
+.PHONY: pictures
+pictures:
+	@mkdir -p $(PICTURE_DIR)
+	@for level in mshr_bank purchasel_mshr; do \
+	  reports=$(FLOW_WORK)/reports/asap7/$$level/base; \
+	  for view in placement routing; do \
+	    test -s $$reports/final_$$view.webp.png || { echo "pictures: no $$view picture of $$level"; exit 1; }; \
+	  done; \
+	  convert $$reports/final_placement.webp.png $$reports/final_routing.webp.png -resize 480x \
+	    -bordercolor black -border 4 +append -colors 64 $(PICTURE_DIR)/$$level.png || exit 1; \
+	  echo "pictures: $(PICTURE_DIR)/$$level.png"; \
+	done

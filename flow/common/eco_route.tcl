@@ -1,71 +1,29 @@
-# Routed ECO: repair what the routed layout still misses
+# Routed ECO round
 #
-# Reads the routed and filled layout (5_route.odb), extracts it, and repairs
-# in this order, each from the routed wires' parasitics:
-#   1. clock pins with a slow edge: the leaf buffer ahead of them is upsized
-#   2. slew and capacitance: repair_design
-#   3. setup: repair_timing -setup
-#   4. hold: delay buffers ahead of each missing endpoint, one pass at a
-#      time, only where the endpoint's setup slack pays for them
-# Cells that were there before and kept their size are locked while the new
-# and resized ones are legalized. Every net that touches a new, resized or
-# moved cell loses its wires, and the router routes those again. The result
-# is written as 6_1_fill.odb, from which ORFS's finish writes the final
-# layout, its report and the GDS.
-#
-# Not part of the build (mk/signoff.mk): on run 016's routed top, the detailed
-# route of this script reported about 1.07 and 1.09 million violations a
-# third of the way through its first pass, for 977 and for 22 changed cells
-# alike (run 017), and a third trial with the extraction in a separate
-# OpenROAD grew the same way.
-#
-# Settings (environment, with defaults):
-#   ECO_HOLD_TARGET     hold slack that the hold pass aims at (ps), 6
-#   ECO_SETUP_RESERVE   setup slack that a hold buffer must leave (ps), 15
-#   ECO_CLOCK_SLEW      slow-corner register clock slew that upsizes its
-#                       driver (ps), 58
-#   ECO_ROUNDS          edit and route rounds, 2
+# The round times the routed layout with sign-off's parasitics, read at each
+# corner from ECO_SPEF. Extracting in this session is no substitute:
+# extract_parasitics rewrites the encoding of every net's wires, and the
+# router then reads the partition back with 752 broken nets and reports
+# 877,448 violations after its first pass with no edit (run 019). That was
+# the cause of the million violations on the top in run 017. On the
+# partition a round with no edit, one with 113 hold buffers and one with a
+# test edit each route to 0 violations (run 019). The top has not been run
+# since.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
-set ::eco_block [ord::get_db_block]
 source $::env(PROJECT_DIR)/flow/common/repair.tcl
+set ::eco_block [ord::get_db_block]
+set ::eco_start [clock seconds]
+puts "ECO: edit [eco_setting ECO_EDIT_TCL none], repairs of clock edges\
+  [eco_setting ECO_REPAIR_CLOCK 1], slew [eco_setting ECO_REPAIR_DESIGN 1],\
+  setup [eco_setting ECO_REPAIR_SETUP 1], hold [eco_setting ECO_REPAIR_HOLD 1]"
 
-set ::eco_hold_target [eco_setting ECO_HOLD_TARGET 6.0]
-set ::eco_rounds [eco_setting ECO_ROUNDS 2]
-set ::eco_hold_prefix eco_hold
-set ::eco_route_args [list -verbose 1]
-
-# Extract the routed wires in a session of its own and read them at every
-# corner
-# With the extraction in the ECO's own session and no edit, the router's
-# memory grew to 29 GB a fifth of the way through its first pass, where the
-# same route without extraction stayed near 9 GB (run 017). With the
-# extraction moved to a separate OpenROAD and the edits made, it grew to
-# 27 GB at the same point and was stopped, so the extraction alone does not
-# explain it.
-proc eco_extract {tag} {
-  set odb $::env(RESULTS_DIR)/6_eco_$tag.odb
-  set spef $::env(RESULTS_DIR)/6_eco_$tag.spef
-  set script $::env(RESULTS_DIR)/6_eco_extract.tcl
-  write_db $odb
-  set channel [open $script w]
-  puts $channel "read_db $odb"
-  puts $channel "define_process_corner -ext_model_index 0 X"
-  puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-  puts $channel "write_spef $spef"
-  close $channel
-  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $script >@ stdout 2>@ stderr
-  file delete $odb
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+proc eco_switch {name default} {
+  return [expr {[eco_setting $name $default] ? 1 : 0}]
 }
 
-# Report the figures that the ECO works on, at each corner
+# Report the figures that the round works on, at each corner
 proc eco_report {tag} {
   foreach corner $::env(CORNERS) {
     puts "ECO $tag: worst setup slack [eco_worst max $corner] ps,\
@@ -73,51 +31,71 @@ proc eco_report {tag} {
     puts "ECO $tag: setup endpoints missing at $corner:\
       [llength [eco_endpoints max $corner 0.0]], hold: [llength [eco_endpoints min $corner 0.0]]"
   }
-  set slews [eco_clock_pins_over $::eco_clock_slew]
-  puts "ECO $tag: [llength $slews] register clock pins over $::eco_clock_slew ps at the slow corner"
-  report_check_types -max_slew -max_capacitance -violators
 }
 
-# Legalize the new and resized cells around the others, then unroute the
-# nets of every cell that is new, resized or moved
-proc eco_place_and_unroute {before} {
-  set locked {}
-  foreach inst [$::eco_block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+# Master, location, orientation and signal connections of one cell
+proc eco_cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+}
 
-  set changed 0
-  set nets {}
+# Nets whose pins changed or moved since the snapshot
+# A cell that is new, removed, resized or moved brings every net it had or
+# has; a cell that only had pins reconnected brings the old and new nets of
+# those pins.
+proc eco_changed_nets {before} {
+  set names {}
+  set cells 0
+  set seen [dict create]
   foreach inst [$::eco_block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name]} {
-      lassign [dict get $before $name] master x y
-      lassign [$inst getLocation] nx ny
-      if {$master eq [[$inst getMaster] getName] && $x == $nx && $y == $ny} {
-        continue
-      }
+    dict set seen $name 1
+    set state [eco_cell_state $inst]
+    if {![dict exists $before $name]} {
+      incr cells
+      lappend names {*}[dict values [lindex $state 3]]
+      continue
     }
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets $net
+    set old [dict get $before $name]
+    if {$old eq $state} {
+      continue
+    }
+    incr cells
+    if {[lrange $old 0 2] ne [lrange $state 0 2]} {
+      lappend names {*}[dict values [lindex $old 3]] {*}[dict values [lindex $state 3]]
+      continue
+    }
+    set old_pins [lindex $old 3]
+    set new_pins [lindex $state 3]
+    foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $new_pins]]] {
+      set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+      set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+      if {$old_net ne $new_net} {
+        lappend names $old_net $new_net
       }
     }
   }
-  set unrouted [eco_unroute $nets]
-  puts "ECO: $changed cells new, resized or moved, $unrouted nets unrouted"
+  dict for {name old} $before {
+    if {![dict exists $seen $name]} {
+      incr cells
+      lappend names {*}[dict values [lindex $old 3]]
+    }
+  }
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [$::eco_block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  puts "ECO: $cells cells new, removed, resized, moved or reconnected"
+  return $nets
 }
 
 proc eco_unroute {nets} {
@@ -132,61 +110,155 @@ proc eco_unroute {nets} {
   return $unrouted
 }
 
-# Route the changed nets; a pin that the router finds without an access point
-# (DRT-1231) has its net unrouted too, and the route starts again
-proc eco_route {round} {
+# Count the signal nets that the detailed route has to route
+proc eco_open_nets {} {
+  set open 0
+  foreach net [$::eco_block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr open
+    }
+  }
+  return $open
+}
+
+# Read the constraints after the tree and sign-off's parasitics at each corner
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach {corner spef} $::env(ECO_SPEF) {
+  read_spef -corner $corner $spef
+}
+eco_report before
+
+# Open the round
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set before [dict create]
+foreach inst [$::eco_block getInsts] {
+  dict set before [$inst getName] [eco_cell_state $inst]
+}
+
+# Apply a functional edit
+# The edit may list in ::eco_touched_nets the nets whose connections it
+# changed; they lose their wires with the nets found below.
+set ::eco_touched_nets {}
+if {[eco_setting ECO_EDIT_TCL ""] ne ""} {
+  puts "ECO: sourcing $::env(ECO_EDIT_TCL)"
+  source $::env(ECO_EDIT_TCL)
+}
+
+# Repair clock edges, slew and capacitance, and setup
+if {[eco_switch ECO_REPAIR_CLOCK 1]} {
+  puts "ECO: [eco_clock_slew] clock buffers upsized"
+}
+if {[eco_switch ECO_REPAIR_DESIGN 1]} {
+  repair_design -slew_margin 5 -cap_margin 5
+}
+if {[eco_switch ECO_REPAIR_SETUP 1]} {
+  repair_timing -setup -setup_margin 3 -skip_gate_cloning
+}
+
+# Add hold buffers ahead of the endpoints under the target
+if {[eco_switch ECO_REPAIR_HOLD 1]} {
+  set ::eco_hold_prefix eco_$::env(FLOW_VARIANT)
+  set plan [eco_hold_plan [eco_setting ECO_HOLD_TARGET 10.0]]
+  puts "ECO: [eco_hold_apply $plan] hold buffers added"
+}
+
+# Legalize the new and changed cells around the locked rest
+set locked {}
+foreach inst [$::eco_block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Unroute the nets whose pins changed or moved, and those the edit names
+# The resizer's edits can have the incremental global route unroute their
+# nets already, so the count here may be lower than the count of nets.
+set nets [concat [eco_changed_nets $before] \
+  [lmap name $::eco_touched_nets {$::eco_block findNet $name}]]
+set nets [lsort -unique [lsearch -all -inline -not $nets NULL]]
+puts "ECO: [llength $nets] nets changed, [eco_unroute $nets] of them unrouted here"
+global_route -end_incremental
+puts "ECO: [eco_open_nets] nets to route"
+
+# Route with the flow's own arguments
+# Expect the first three passes to report about 240 spacing violations at
+# clock wires that the round did not touch (run 019). Those passes rip up no
+# wire that was read in routed, and the fourth pass clears them.
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend arguments -verbose 1
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+  set arguments $::env(DETAILED_ROUTE_ARGS)
+} else {
+  lappend arguments -drc_report_iter_step 5
+}
+set arguments [concat -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/6_eco_maze.log $arguments]
+
+# Route again after a pin without an access point (DRT-1231) has had its net
+# unrouted too
+# The router meets such pins on nets that the round did not touch.
+proc eco_detailed_route {arguments} {
   for {set attempt 0} {$attempt < 4} {incr attempt} {
-    set failed [catch {
-      detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_${round}_drc.rpt {*}$::eco_route_args
-    } message]
-    if {!$failed} {
+    if {![catch {detailed_route {*}$arguments} message]} {
       return
     }
     if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin_name]} {
       error "ECO route: $message"
     }
-    puts "ECO route: $pin_name has no access point; its net is routed again"
     set iterm [$::eco_block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "ECO route: $message"
     }
+    puts "ECO route: $pin_name has no access point, so net [[$iterm getNet] getName] is routed again"
     eco_unroute [list [$iterm getNet]]
   }
   error "ECO route: pins without access points after $attempt attempts"
 }
-
-proc eco_round {round} {
-  eco_extract $round
-  eco_report "before round $round"
-  set before [dict create]
-  foreach inst [$::eco_block getInsts] {
-    lassign [$inst getLocation] x y
-    dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
+eco_detailed_route $arguments
+set repairs 0
+while {[check_antennas] && $repairs < [eco_setting MAX_REPAIR_ANTENNAS_ITER_DRT 0]} {
+  if {![repair_antennas]} {
+    break
   }
-
-  remove_fillers
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
-  set resized [eco_clock_slew]
-  repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin 3 -skip_gate_cloning
-  set held [eco_hold $::eco_hold_target]
-  puts "ECO round $round: $resized clock buffers upsized, $held hold buffers added"
-  eco_place_and_unroute $before
-  global_connect
-  global_route -end_incremental
-  eco_route $round
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
+  eco_detailed_route $arguments
+  incr repairs
 }
-
-for {set round 0} {$round < $::eco_rounds} {incr round} {
-  eco_round $round
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  error "ECO: $violations detailed-route violations remain"
 }
-eco_extract final
-eco_report "after $::eco_rounds rounds"
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+puts "ECO: [expr {[clock seconds] - $::eco_start}] s"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

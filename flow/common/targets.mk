@@ -27,9 +27,9 @@ views:
 	    2>&1 | tee $(LOG_DIR)/views_$$corner.log || exit 1; \
 	done
 
-# Repair what the routed layout misses, as a scripted ECO on the routed
-# database: 5_route.odb in, 6_1_fill.odb out, which ORFS's finish then reports
-# and streams
+# Run a scripted ECO round on the routed database: 5_route.odb in,
+# 6_1_fill.odb out, which ORFS's finish then reports and streams
 eco-route:
-	set -o pipefail; $(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/flow/common/eco_route.tcl \
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	set -o pipefail; ($(TIME_CMD) $(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/flow/common/eco_route.tcl) \
 	  2>&1 | tee $(LOG_DIR)/6_0_eco_route.log
