@@ -37,14 +37,25 @@ define eco_design
 	  $(SIM_DESIGN) > $(1)/purchasel_mshr.json
 endef
 
+# Write the partition's design description for the ECO sign-off: the patched RTL, and the twelve runs
+# with the ECO switch. Sign-off allows twelve runs a bench, so the ECO run is an extra bench there.
+# $(1) folder
+define eco_bank_design
+	@jq --arg dir "$(1)/" --arg switch " $(ECO_SWITCH)" \
+	  '.files |= map($$dir + .) | .bench.files |= map(if startswith("rtl/") then $$dir + . else . end)
+	   | .bench.plusargs |= map(. + $$switch)' \
+	  designs/mshr_bank.json > $(1)/mshr_bank.json
+endef
+
 .PHONY: eco-rtl eco-test eco-faults eco-patch eco-size
 
 # Build the ECO revision's RTL
 eco-rtl: $(ECO_DIR)/rtl.stamp
 
-$(ECO_DIR)/rtl.stamp: $(ECO_PATCH) $(shell find rtl -type f) $(SIM_DESIGN)
+$(ECO_DIR)/rtl.stamp: $(ECO_PATCH) $(shell find rtl -type f) $(SIM_DESIGN) designs/mshr_bank.json
 	$(call eco_apply,$(ECO_DIR),$(ECO_PATCH))
 	$(call eco_design,$(ECO_DIR))
+	$(call eco_bank_design,$(ECO_DIR))
 	@touch $@
 
 # Run every bench run and the ECO run on the ECO revision
@@ -119,3 +130,132 @@ eco-size: $(ECO_DIR)/rtl.stamp
 	    | awk -F '\t' '{ printf "  %-30s %6d %6d %+5d   flops %5d %5d %+3d\n", $$1, $$2, $$4, $$4 - $$2, $$3, $$5, $$5 - $$3; \
 	                     cells += $$4 - $$2; flops += $$5 - $$3 } END { printf "  %-30s %13s %+5d   %17s %+3d\n", "total", "", cells, "", flops }'; \
 	done
+
+# Synthesize the ECO revision's partition as the flow does the base, in an ORFS variant of its own
+# The variant reads the partition's settings unchanged and only points VERILOG_FILES into the patched
+# copy, so the base variant's results stay as they are.
+ECO_FLOW_VARIANT := eco
+ECO_FLOW_RESULTS = $(FLOW_WORK)/results/asap7/mshr_bank/$(ECO_FLOW_VARIANT)
+ECO_SYNTH = $(ECO_FLOW_RESULTS)/1_2_yosys.v
+
+.PHONY: eco-synth
+eco-synth: $(ECO_DIR)/rtl.stamp
+	@files=""; for pattern in $(ECO_BANK_FILES); do \
+	  files="$$files $$(ls $(CURDIR)/$(ECO_DIR)/$$pattern | LC_ALL=C sort | tr '\n' ' ')"; \
+	done; \
+	echo "synthesizing the ECO partition from $(ECO_DIR)/rtl into variant $(ECO_FLOW_VARIANT)"; \
+	$(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mshr_bank/config.mk FLOW_VARIANT=$(ECO_FLOW_VARIANT) \
+	  VERILOG_FILES="$$files" synth
+
+# ECO edit on the routed partition
+# The edit is generated from the synthesized ECO netlist and the netlist of the routed base database,
+# with RTL-named generic netlists of both revisions that point at the signals the patch changed. The
+# routed ECO round sources it through ECO_EDIT_TCL; eco-edit-check applies it alone and proves the
+# edited netlist against the ECO netlist, and eco-edit-fault shows that a swapped pin fails that proof.
+ECO_BASE_RESULTS ?= $(FLOW_WORK)/results/asap7/mshr_bank/base
+ECO_START_DB ?= $(ECO_BASE_RESULTS)/6_final.odb
+ECO_EDIT_DIR := $(ECO_DIR)/edit
+ECO_EDIT_TCL := $(ECO_EDIT_DIR)/mshr_bank_edit.tcl
+ECO_PLATFORM = $(FLOW_HOME)/platforms/asap7
+ECO_BLOCKS ?= 128
+ECO_PATCH_NETLIST := $(ECO_EDIT_DIR)/patch.v
+
+# Counterexamples of an earlier proof, which start the generator's patterns (make eco-edit-seed)
+ECO_SEED := eco/counterexamples.json
+
+# RTL signals that the ECO revision reads in place of the base's, or whose function it changes
+ECO_SUBSTITUTES := u_sequencer.row_move=u_sequencer.row_move u_sequencer.drain_issue=u_sequencer.drain_issue \
+  u_sequencer.row_valid_q=u_sequencer.row_valid_kept u_lookup.filled_q=u_lookup.retiring_onehot
+
+.PHONY: eco-generic eco-edit eco-edit-check eco-edit-fault
+
+# Write the RTL-named generic netlists of both revisions
+eco-generic: $(ECO_DIR)/rtl.stamp
+	@mkdir -p $(ECO_EDIT_DIR)
+	@set -o pipefail; for revision in base eco; do \
+	  root=$$([ $$revision = base ] && echo . || echo $(ECO_DIR)); \
+	  files=""; for pattern in $(ECO_BANK_FILES); do files="$$files $$(ls $$root/$$pattern | LC_ALL=C sort | tr '\n' ' ')"; done; \
+	  echo "writing the generic netlist of the $$revision revision"; \
+	  PLATFORM_DIR=$(ECO_PLATFORM) GENERIC_FILES="$$files" GENERIC_BLIF=$(ECO_EDIT_DIR)/$${revision}_generic.blif \
+	    yosys -q -c eco/generic.tcl > $(ECO_EDIT_DIR)/$${revision}_generic.log 2>&1 \
+	    || { tail -n 20 $(ECO_EDIT_DIR)/$${revision}_generic.log; exit 1; }; \
+	done
+
+# Map the edit's new logic to the kit's cells
+$(ECO_PATCH_NETLIST): eco/patch.v eco/patch.tcl
+	@mkdir -p $(ECO_EDIT_DIR)
+	@echo "mapping eco/patch.v to $@"
+	@PLATFORM_DIR=$(ECO_PLATFORM) PATCH_SOURCE=eco/patch.v PATCH_NETLIST=$@ \
+	  yosys -q -c eco/patch.tcl > $(ECO_EDIT_DIR)/patch.log 2>&1 || { tail -n 20 $(ECO_EDIT_DIR)/patch.log; exit 1; }
+
+# Write the edit from the two netlists; the generator proves each round with ABC and takes the
+# counterexamples into its patterns until the proof holds
+# $(1) folder, $(2) extra generator arguments
+define eco_edit
+	@mkdir -p $(1)
+	@test -e $(ECO_SYNTH) || { echo "no ECO netlist $(ECO_SYNTH): run make eco-synth"; exit 1; }
+	@test -e $(ECO_START_DB) || { echo "no routed database $(ECO_START_DB)"; exit 1; }
+	@echo "writing the netlist of $(ECO_START_DB)"
+	@ECO_START_DB=$(ECO_START_DB) ECO_ROUTED_NETLIST=$(1)/routed.v \
+	  openroad -no_init -no_splash -threads 1 -exit eco/write_netlist.tcl > $(1)/routed.log 2>&1 \
+	  || { tail -n 20 $(1)/routed.log; exit 1; }
+	python3 eco/edit.py --eco-netlist $(ECO_SYNTH) --routed-netlist $(1)/routed.v \
+	  --base-generic $(ECO_EDIT_DIR)/base_generic.blif --eco-generic $(ECO_EDIT_DIR)/eco_generic.blif \
+	  --platform $(ECO_PLATFORM) --blocks $(ECO_BLOCKS) --patch $(ECO_PATCH_NETLIST) \
+	  $(addprefix --substitute ,$(ECO_SUBSTITUTES)) $(addprefix --counterexamples ,$(wildcard $(ECO_SEED))) \
+	  --edit $(1)/mshr_bank_edit.tcl \
+	  --report $(1)/mshr_bank_edit.json $(2)
+endef
+
+# Apply an edit to the routed database alone and prove the result against the ECO netlist
+# $(1) folder
+define eco_check
+	@echo "applying $(1)/mshr_bank_edit.tcl to $(ECO_START_DB)"
+	@ECO_START_DB=$(ECO_START_DB) ECO_EDIT_TCL=$(1)/mshr_bank_edit.tcl ECO_COUNTS=$(1)/counts.txt \
+	  ECO_EDITED_NETLIST=$(1)/mshr_bank_edited.v ECO_EDITED_DB=$(1)/mshr_bank_edited.odb \
+	  openroad -no_init -no_splash -threads 1 -exit eco/apply_edit.tcl > $(1)/apply.log 2>&1 \
+	  || { grep -v '^\[INFO' $(1)/apply.log | tail -n 20; exit 1; }
+	@grep '^ECO' $(1)/apply.log
+	python3 eco/cut.py $(ECO_SYNTH) $(1)/gold_cut.v --platform $(ECO_PLATFORM) --module gold --exclude scan_out
+	python3 eco/cut.py $(1)/mshr_bank_edited.v $(1)/gate_cut.v --platform $(ECO_PLATFORM) --module gate --exclude scan_out
+	@echo "proving every register, clock gate, macro pin and output of the edited netlist with ABC (log in $(1)/equiv.log)"
+	@PLATFORM_DIR=$(ECO_PLATFORM) EQUIV_GOLD=$(1)/gold_cut.v EQUIV_GATE=$(1)/gate_cut.v EQUIV_DIR=$(1) \
+	  yosys -q -c eco/equiv.tcl > $(1)/equiv.log 2>&1 || { tail -n 20 $(1)/equiv.log; exit 1; }
+	@yosys-abc -c "cec -T 1800 -C 1000000 $(1)/gold.aig $(1)/gate.aig" >> $(1)/equiv.log 2>&1; \
+	if grep -q 'Networks are equivalent' $(1)/equiv.log; then \
+	  echo "ECO EQUIV PASS: $$(grep -c '^  output ' $(1)/gate_cut.v) points proved"; \
+	elif grep -q 'NOT EQUIVALENT' $(1)/equiv.log; then \
+	  grep -A1 '^Verification failed' $(1)/equiv.log | cut -c 1-200 | sed 's/^/  /'; \
+	  echo "ECO EQUIV FAIL: the edited netlist differs from the ECO netlist"; exit 1; \
+	else \
+	  tail -n 5 $(1)/equiv.log; echo "ECO EQUIV FAIL: ABC decided nothing"; exit 1; \
+	fi
+endef
+
+eco-edit: eco-generic $(ECO_PATCH_NETLIST)
+	$(call eco_edit,$(ECO_EDIT_DIR))
+
+eco-edit-check: eco-edit
+	$(call eco_check,$(ECO_EDIT_DIR))
+
+# Swap two input pins of one copied cell and expect the proof to fail
+eco-edit-fault: eco-generic $(ECO_PATCH_NETLIST)
+	$(call eco_edit,$(ECO_EDIT_DIR)/fault,--fault $(addprefix --counterexamples ,$(wildcard $(ECO_EDIT_DIR)/proof/counterexamples.json)))
+	@rm -f $(ECO_EDIT_DIR)/fault/equiv.log
+	@if $(MAKE) --no-print-directory eco-edit-check-folder ECO_CHECK_DIR=$(ECO_EDIT_DIR)/fault; then \
+	  echo "CASE FAIL: the proof passed an edit with two pins swapped"; exit 1; \
+	fi
+	@grep -q 'NOT EQUIVALENT' $(ECO_EDIT_DIR)/fault/equiv.log \
+	  || { echo "CASE FAIL: the check of the faulty edit stopped before its proof"; exit 1; }
+	@echo "CASE PASS: the proof fails on $$(jq -r .fault $(ECO_EDIT_DIR)/fault/mshr_bank_edit.json)"
+
+# Keep the counterexamples of the last proof as the generator's starting patterns
+.PHONY: eco-edit-seed
+eco-edit-seed:
+	@test -e $(ECO_EDIT_DIR)/proof/counterexamples.json || { echo "no proof in $(ECO_EDIT_DIR): run make eco-edit"; exit 1; }
+	@cp $(ECO_EDIT_DIR)/proof/counterexamples.json $(ECO_SEED)
+	@echo "wrote $(ECO_SEED): $$(jq '.counterexamples | length' $(ECO_SEED)) counterexamples"
+
+.PHONY: eco-edit-check-folder
+eco-edit-check-folder:
+	$(call eco_check,$(ECO_CHECK_DIR))

@@ -1,7 +1,7 @@
 # Bounded repairs shared by the top's global route and its routed ECO
 #
 # Both work on the parasitics that are loaded when they are called: the
-# global route's estimate in grt.tcl, sign-off's parasitics in eco_route.tcl.
+# global route's estimate in grt.tcl, the extracted wires in eco_route.tcl.
 # Each is bounded by construction, since the stock hold repair after global
 # routing ran without end on this top (run 016).
 
