@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+# Register-cut netlist for the equivalence check
+
+import argparse
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import netlist as nl
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Cut a gate netlist at its registers, clock gates and macros into a combinational module.")
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--module", required=True, help="name of the module to write")
+    parser.add_argument("--exclude", action="append", default=[], help="output port prefix left out")
+    args = parser.parse_args()
+
+    cells = nl.read_liberty(nl.library_files(args.platform))
+    netlist = nl.Netlist(args.netlist)
+    circuit = nl.Circuit(netlist, cells, nl.Nodes())
+
+    inputs = []
+    outputs = []
+    assigns = []
+    gates = []
+    for port, direction in netlist.ports.items():
+        for bit in netlist.port_bits[port]:
+            if direction == "input":
+                inputs.append(bit)
+            elif not any(bit.startswith(prefix) for prefix in args.exclude):
+                outputs.append(bit)
+
+    # Replace each register, clock gate and macro by inputs for its outputs and outputs for its inputs
+    for name, (cell_name, pins) in sorted(netlist.instances.items()):
+        cell = cells.get(cell_name)
+        if cell is None or cell.kind == "physical":
+            continue
+        if cell.kind == "gate":
+            gates.append((cell_name, name, pins))
+            continue
+        if cell.kind == "flop":
+            register = nl.register_name(name)
+            state = f"r:{register}"
+            inputs.append(state)
+            for pin in cell.outputs:
+                if pin in pins:
+                    table = nl.flop_output_table(cell, pin, True)
+                    operator = "~" if table == 0b01 else ""
+                    assigns.append((pins[pin][0], f"{operator}{nl.escape(state)}"))
+            for sink, pin in ((f"d:{register}", "D"), (f"c:{register}", cell.clock)):
+                outputs.append(sink)
+                assigns.append((sink, nl.escape(pins[pin][0])))
+            continue
+        prefix = "g" if cell.kind == "clock_gate" else "m"
+        for pin, bits in pins.items():
+            direction = circuit.direction(cell, pin)
+            for position, net in enumerate(bits):
+                pin_bit = pin if len(bits) == 1 and pin not in cell.buses else f"{pin}[{len(bits) - 1 - position}]"
+                if direction == "output":
+                    source = f"q:{name}/{pin_bit}"
+                    inputs.append(source)
+                    assigns.append((net, nl.escape(source)))
+                else:
+                    sink = f"{prefix}:{name}/{pin_bit}"
+                    outputs.append(sink)
+                    assigns.append((sink, nl.escape(net)))
+
+    for left, right in netlist.assigns:
+        assigns.append((left, nl.escape(right)))
+
+    lines = [f"// Register-cut netlist of {args.netlist}, written by eco/cut.py",
+             f"module {args.module} ("]
+    ports = [nl.escape(name) for name in inputs + outputs]
+    lines.append(",\n".join(f"  {port}" for port in ports))
+    lines.append(");")
+    lines += [f"  input {nl.escape(name)};" for name in inputs]
+    lines += [f"  output {nl.escape(name)};" for name in outputs]
+    declared = set(inputs) | set(outputs)
+    nets = set()
+    for cell_name, name, pins in gates:
+        for bits in pins.values():
+            nets.update(bits)
+    nets.update(left for left, _ in assigns)
+    lines += [f"  wire {nl.escape(net)};" for net in sorted(nets - declared) if not net.startswith("1'b")]
+    for left, right in assigns:
+        lines.append(f"  assign {nl.escape(left)} = {constant(right)};")
+    for cell_name, name, pins in gates:
+        connections = ", ".join(f".{pin}({connection(bits)})" for pin, bits in pins.items())
+        lines.append(f"  {cell_name} {nl.escape(name)} ({connections});")
+    lines.append("endmodule")
+    Path(args.output).write_text("\n".join(lines) + "\n")
+    print(f"cut: {args.netlist}: {len(gates)} gates, {len(inputs)} inputs, {len(outputs)} outputs")
+
+
+def constant(text):
+    stripped = text.strip()
+    if stripped.startswith("\\1'b"):
+        return stripped[1:]
+    return text
+
+
+def connection(bits):
+    parts = [bit if bit.startswith("1'b") else nl.escape(bit) for bit in bits]
+    return parts[0] if len(parts) == 1 else "{" + ", ".join(parts) + "}"
+
+
+if __name__ == "__main__":
+    main()
