@@ -42,8 +42,7 @@ endef
 # $(1) folder
 define eco_bank_design
 	@jq --arg dir "$(1)/" --arg switch " $(ECO_SWITCH)" \
-	  '.files |= map($$dir + .) | .bench.files |= map(if startswith("rtl/") then $$dir + . else . end)
-	   | .bench.plusargs |= map(. + $$switch)' \
+	  '.files |= map($$dir + .) | .bench.files |= map(if startswith("rtl/") then $$dir + . else . end) | .bench.plusargs |= map(. + $$switch)' \
 	  designs/mshr_bank.json > $(1)/mshr_bank.json
 endef
 

@@ -44,8 +44,31 @@ layout-top: views-final
 	$(FLOW_TOP) $(FLOW_TOP_LOGS)/6_report.log $(FLOW_TOP_RESULTS)/6_final.sdc
 	$(call flow-stream,$(FLOW_TOP_RESULTS),$(FLOW_TOP),$(FLOW_BANK_RESULTS)/6_final.gds)
 
+# Close the top by a routed ECO round on its routed layout
+# The round times the layout with sign-off's parasitics of the routed top,
+# repairs slew, setup and hold, and writes the final layout as the ORFS
+# variant closure, which the top's sign-off reads. It runs again only when
+# the routed top or the round's scripts changed.
+TOP_BASE_SIGNOFF = $(CURDIR)/build/signoff/purchasel_mshr_base
+TOP_CLOSURE_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/closure
+.PHONY: layout-top-closed
+layout-top-closed: layout-top
+	@stamp=$(TOP_CLOSURE_RESULTS)/6_final.inputs; \
+	hash=$$(cat $(FLOW_TOP_RESULTS)/6_final.odb flow/common/eco_route.tcl flow/common/repair.tcl \
+	  mk/eco_route.mk | sha256sum | cut -d ' ' -f 1); \
+	if [ -s $(TOP_CLOSURE_RESULTS)/6_final.gds ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "layout-top-closed: the routed top and the round are unchanged, the closed layout stands"; \
+	else \
+	  rm -f $$stamp && \
+	  signoff run signoff/purchasel_mshr.toml --only parasitics -D layout=$(FLOW_TOP_VARIANT) \
+	    --out $(TOP_BASE_SIGNOFF) && \
+	  $(MAKE) --no-print-directory eco-round ECO_LEVEL=purchasel_mshr ECO_SOURCE_VARIANT=$(FLOW_TOP_VARIANT) \
+	    ECO_VARIANT=closure ECO_PARASITICS=$(TOP_BASE_SIGNOFF)/parasitics ECO_REPAIR_CLOCK=0 && \
+	  echo $$hash > $$stamp; \
+	fi
+
 # Sign off the partition, then the top, then run the project's own checks
-signoff: layout-top
+signoff: layout-top-closed
 	@failed=""; \
 	signoff run signoff/mshr_bank.toml || failed="$$failed mshr_bank"; \
 	signoff run signoff/purchasel_mshr.toml || failed="$$failed purchasel_mshr"; \
