@@ -46,9 +46,11 @@ layout-top: views-final
 
 # Close the top by a routed ECO round on its routed layout
 # The round times the layout with sign-off's parasitics of the routed top,
-# repairs slew, setup and hold, and writes the final layout as the ORFS
-# variant closure, which the top's sign-off reads. It runs again only when
-# the routed top or the round's scripts changed.
+# repairs slew, setup to a 15 ps margin and hold, and writes the final
+# layout as the ORFS variant closure, which the top's sign-off reads. It runs
+# again only when the routed top or the round's scripts changed. The setup
+# margin covers the 7 ps by which func read the scan output path of u_bank2
+# worse than the flow's mode in run 020.
 TOP_BASE_SIGNOFF = $(CURDIR)/build/signoff/purchasel_mshr_base
 TOP_CLOSURE_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/closure
 .PHONY: layout-top-closed
@@ -63,7 +65,8 @@ layout-top-closed: layout-top
 	  signoff run signoff/purchasel_mshr.toml --only parasitics -D layout=$(FLOW_TOP_VARIANT) \
 	    --out $(TOP_BASE_SIGNOFF) && \
 	  $(MAKE) --no-print-directory eco-round ECO_LEVEL=purchasel_mshr ECO_SOURCE_VARIANT=$(FLOW_TOP_VARIANT) \
-	    ECO_VARIANT=closure ECO_PARASITICS=$(TOP_BASE_SIGNOFF)/parasitics ECO_REPAIR_CLOCK=0 && \
+	    ECO_VARIANT=closure ECO_PARASITICS=$(TOP_BASE_SIGNOFF)/parasitics ECO_REPAIR_CLOCK=0 \
+	    ECO_SETUP_MARGIN=15 && \
 	  echo $$hash > $$stamp; \
 	fi
 

@@ -156,7 +156,7 @@ if {[eco_switch ECO_REPAIR_DESIGN 1]} {
   repair_design -slew_margin 5 -cap_margin 5
 }
 if {[eco_switch ECO_REPAIR_SETUP 1]} {
-  repair_timing -setup -setup_margin 3 -skip_gate_cloning
+  repair_timing -setup -setup_margin [eco_setting ECO_SETUP_MARGIN 3] -skip_gate_cloning
 }
 
 # Add hold buffers ahead of the endpoints under the target
@@ -225,7 +225,16 @@ proc eco_detailed_route {arguments} {
     if {![catch {detailed_route {*}$arguments} message]} {
       return
     }
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin_name]} {
+    # The error carries only its code, so the pin comes from the round's log
+    set pin_name ""
+    if {[string match *DRT-1231* $message] && [file exists $::env(LOG_DIR)/6_0_eco_route.log]} {
+      set channel [open $::env(LOG_DIR)/6_0_eco_route.log]
+      foreach line [split [read $channel] "\n"] {
+        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+      }
+      close $channel
+    }
+    if {$pin_name eq ""} {
       error "ECO route: $message"
     }
     set iterm [$::eco_block findITerm $pin_name]
