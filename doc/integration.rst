@@ -60,17 +60,22 @@ shift (``shift``). The slice has one clock domain and builds its own tree, so
 you drive ``clk`` with a chip clock leaf and balance the chip to that pin. The
 slice's Liberty views carry the latency of its tree in their arcs.
 
-The top's tree reaches each partition clock pin early by the partition's
-insertion delay, so that the partition's registers line up with the top's.
+The partition clock pins hang on a trunk of their own from the port, five
+buffers along the spine's centre line, and the top's own tree starts at one
+root buffer beside the port. The trunk reaches each partition clock pin
+early by about the partition's insertion delay, so that the partition's
+registers line up with the top's. In run 020 the pins were reached at
+233.8 ps at SS against a target of 218.9 ps, with the top's registers at
+490.6 ps (the tree stage's estimate).
 
 ====================================== ======================== =========
 Figure                                 Value                    Run
 ====================================== ======================== =========
 Partition insertion delay at SS, mean  288.9 ps (planned 250)   018
 Partition insertion delay, median      271.7 ps SS, 160.1 ps FF 013
-Top clock latency at SS, mean          719 ps                   018
-Top clock skew                         97.1 ps                  018
-Port register skew                     50.6 ps (limit 55.6)     018
+Top clock latency at SS, mean          453 ps                   020
+Top clock skew                         60.9 ps                  020
+Port register skew                     39.9 ps (limit 55.6)     020
 ====================================== ======================== =========
 
 The medians are the figures that the partition's views record. Run 018

@@ -81,7 +81,9 @@ reset-xcheck-case-run:
 checks_latest = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 SCAN_SHIFT_DIR = $(CHECKS_DIR)/scan_shift
 SCAN_SHIFT_BANK_DB ?= $(call checks_latest,$(CHECKS_RESULTS)/mshr_bank/base)
-SCAN_SHIFT_TOP_DB ?= $(call checks_latest,$(CHECKS_RESULTS)/purchasel_mshr/base)
+# The top's final layout is the closure round's, where it has run
+CHECKS_TOP_LAYOUT = $(if $(wildcard $(CHECKS_RESULTS)/purchasel_mshr/closure/6_final.odb),closure,base)
+SCAN_SHIFT_TOP_DB ?= $(call checks_latest,$(CHECKS_RESULTS)/purchasel_mshr/$(CHECKS_TOP_LAYOUT))
 
 .PHONY: scan-shift scan-shift-write scan-shift-case
 scan-shift: scan-shift-write $(CHECKS_CELLS)

@@ -180,3 +180,30 @@ in this folder under its number.
      - 0
      - DRC and LVS pass, 0 router violations; IR passes
      - 69,763 um2 core
+   * - 019
+     - mshr_bank, routed ECO rounds on run 018's layout (no edit, 113 hold buffers, a test edit)
+     - routed again, GDS; sign-off of placement, routing and timing
+     - +13.0
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0 router violations after each round
+     - 55.25%
+   * - 020
+     - purchasel_mshr, partition trunk and one root at the port, repair after the hold buffers
+     - routed, GDS, sign-off whole (SIGNOFF FAIL on clocks' stale pending row and record; slack, electrical open; 26 checks pass)
+     - -21.7 (scan output); +5.3 on registers
+     - -21.7 (1 endpoint)
+     - +5.1 (SS), +6.1 (FF)
+     - 0
+     - DRC and LVS pass, 0 router violations; IR 1.42%
+     - 68.7% of 69,763 um2 core
+   * - 021
+     - mshr_bank, the ECO revision's functional edit on run 018's layout
+     - edit applied and proven, not routed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 233 cells added, 47 removed

@@ -51,10 +51,13 @@ def latest_database(level):
             stop(f"no database {path}")
         match = re.match(r"(\d_\w+?)(\.odb|_)", path.name)
         return path, match.group(1) if match else path.stem
-    for stage in STAGES:
-        path = RESULTS / level / "base" / f"{stage}.odb"
-        if path.exists():
-            return path, stage
+    # The top's final layout is the closure round's, where it has run
+    variants = ["closure", "base"] if level == "purchasel_mshr" else ["base"]
+    for variant in variants:
+        for stage in STAGES:
+            path = RESULTS / level / variant / f"{stage}.odb"
+            if path.exists():
+                return path, stage
     stop(f"no placed database of {level} in {RESULTS / level / 'base'}")
 
 
