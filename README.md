@@ -7,16 +7,17 @@ read per line to memory and returns each requested 32-bit word to its port when 
 `purchasel_mshr` holds four copies of the hardened partition `mshr_bank`, 16 response buffers and the
 crossbars between them.
 
-![Routed top, run 018](runs/018-top-clean-build.png)
+![The top of run 020, placed (left) and routed (right)](runs/020-top-clock-trunk.png)
 
-**Status: not signed off** (the top's verdict in run 018 with `--record`: SIGNOFF OPEN, 26 passed; open: slack, clocks, electrical). `make signoff` rebuilt both levels from a clean clone to GDS and ran both
-sign-offs and the own checks (run 018, a clean clone of 8816257 started again in the same tree at e6d6da2
-and ac07ca3 as those commits landed; runs/018-top-clean-build.rst). The partition `mshr_bank` passes its
-whole sign-off there: SIGNOFF PASS, 28 checks, on a layout bit for bit equal to run 013's. The top `purchasel_mshr` is routed and streamed with its
-four partitions; its whole sign-off passes 26 checks, among them DRC, LVS, routing, IR drop, levels,
-port register skew, gatesim, equivalence, bench, coverage and mutants. Open and in signoff/pending are
-slack (setup -39.1 ps on 6 endpoints, hold -2.4 ps at FF on 4), the clock-pin slew of one leaf
-(61.2 ps against 60) and 17 slew misses. Figures name their run; runs/runs.rst has them all.
+**Status: not signed off.** The partition `mshr_bank` passes its whole sign-off: SIGNOFF PASS, 29
+checks with its die-area goal, on the layout of run 013, which runs 018 and 020 reused unchanged. The
+top `purchasel_mshr` was built again in run 020 (commit 4965f7c) with a shorter clock tree and repair
+after its hold buffers. Its routed layout passes 26 checks of its sign-off, among them DRC, LVS, routing,
+IR drop, clocks, levels, gatesim, equivalence, bench, coverage and mutants, and meets setup and hold on
+every register path. Two items stay open there (signoff/pending): one scan output path at -21.7 ps in
+func, and 12 slew pins at SS (2 at TT). `make signoff` now closes the top by a routed ECO round
+(`layout-top-closed`), which was running on run 020's layout when this was written and has no figures
+yet. Figures name their run; runs/runs.rst has them all.
 
 ## RTL freeze
 
@@ -29,25 +30,25 @@ its commit. The ECO revision is kept apart as a patch in eco/ and does not touch
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, partition | 1.111 ns at SS 0.63 V, OCV 5% | setup +13.4 ps, hold +5.6 ps (sign-off, routed, all corners and modes) | 013 |
-| Clock, top | 1.111 ns at SS 0.63 V, OCV 5% | setup -39.1 ps (6 endpoints), hold +3.8 ps SS, -2.4 ps FF (4 endpoints) (sign-off, routed); open. Run 016: setup -18.5, hold -26.4 ps FF on 155 | 018 |
-| Port register skew, top | within 5% of the period (55.6 ps) of the mean | 50.6 ps, pass (128 ps in run 015) | 018 |
-| Clock skew and latency, top | | 97.1 ps skew, 719 ps mean latency at SS | 018 |
-| Clock-pin slew, top | 60 ps at TT | 61.2 ps on 4 of 7,380 pins; open | 018 |
-| Top routing | no overflow, no router violations | 0 overflow, 0 violations, DRC and LVS pass | 018 |
+| Clock, partition | 1.111 ns at SS 0.63 V, OCV 5% | setup +13.4 ps, hold +5.6 ps (sign-off, routed, all corners and modes) | 013, 020 |
+| Clock, top | 1.111 ns at SS 0.63 V, OCV 5% | every register path meets: setup +5.3 ps, hold +5.1 ps SS, +6.1 ps FF; output setup -21.7 ps on one scan output path in func, open (sign-off, routed). Run 018: setup -39.1, hold -2.4 ps FF | 020 |
+| Port register skew, top | within 5% of the period (55.6 ps) of the mean | 39.9 ps, pass (50.6 ps in run 018) | 020 |
+| Clock skew and latency, top | | 60.9 ps skew, 453 ps mean latency at SS (run 018: 97.1 and 719) | 020 |
+| Clock-pin slew, top | 60 ps at TT | 57.96 ps, pass (61.2 ps in run 018) | 020 |
+| Top routing | no overflow, no router violations | 0 overflow, 0 violations, DRC and LVS pass | 020 |
 | Partition routing | as above | 0 violations, DRC and LVS pass | 013 |
-| Static IR drop | 1% partition, 2% top | 0.87% partition; top 1.43% (8.45% in run 015) | 013, 018 |
-| Slew and capacitance | Liberty limits | partition pass; top 17 pins over 320 ps at SS, worst 411.1 ps, open | 013, 018 |
+| Static IR drop | 1% partition, 2% top | 0.87% partition; top 1.42% | 013, 020 |
+| Slew and capacitance | Liberty limits | partition pass; top 12 pins over 320 ps at SS (worst 342.4 ps), 2 at TT (322.0 ps), open | 013, 020 |
 | Requests per cycle | 4 | 4 (`bench_requests_per_cycle`) | sign-off bench, both levels |
 | Fill lines per cycle | 0.5 | 0.5 | sign-off bench |
 | Fill words per cycle | 8 | 8 | sign-off bench |
 | Miss latency | at most 6 cycles | 5 edges from acceptance to `mem_req` | bench run `latency` |
 | Trace match | restructured = base, cycle for cycle | all 12 runs identical | `make trace-match` |
 | Partition cells | about 21,000 | 21,530 at synthesis (4,180 flops), 23,675 routed, 2 SRAMs | 013 |
-| Top cells | about 18,000 | 32,372 at synthesis (7,316 flops), 16 SRAMs, 45,904 placed; 108,987 over both levels | 018 |
-| Power | from the sustained workload | 185.0 mW at TT, each partition 19.3 mW of it (run 016's 107.8 mW left the partitions out, run 017's record) | 018 |
-| Partition utilization | 56% | 55.2% routed, 113.4 by 87.48 um die (9,920 um2), core 112.32 by 86.4 um (9,704 um2) | 013 |
-| Top outline | | 252.2 by 278.96 um die (70,354 um2), core 251.10 by 277.83 um (69,763 um2), 68.9% of the core routed | 018 |
+| Top cells | about 18,000 | 32,372 at synthesis (7,316 flops), 16 SRAMs, 44,553 placed | 020 |
+| Power | from the sustained workload | 183.05 mW at TT with the four partitions, each 19.3 mW of it | 020 |
+| Partition utilization | 56%, at most 9,921 um2 die | 55.2% routed, 113.4 by 87.48 um die (9,920 um2), core 112.32 by 86.4 um (9,704 um2) | 013, 020 |
+| Top outline | at most 70,354 um2 die | 252.2 by 278.96 um die (70,354 um2), core 251.10 by 277.83 um (69,763 um2), 68.7% of the core routed | 020 |
 | SLVT share | at most 35% | 10.7% partition (routed) | 013 |
 | Scan chains | at most 480 flops, balanced | 52 chains of 461 to 465 flops (24,100 flops), all flushed: SCAN SHIFT PASS | 015, 016, 018, `make scan-shift` |
 | Coverage, mutants | 90%; 85% and 70% | pass at both levels | 013, 018 |
@@ -59,30 +60,29 @@ flops), which the specification sizes by their credit loops.
 
 ## Open
 
-- The top's sign-off misses of run 018 (signoff/pending): setup -39.1 ps at SS on 6 endpoints (two PE
-  input registers behind a slow input net, four clock gate enables) and -1.0 ps on one partition scan
-  output; hold -2.4 ps at FF on 4 scan inputs; the clock-pin slew of one gated leaf, 61.2 ps at TT; 17 slew
-  misses at SS up to 411.1 ps on PE input nets whose far loads gained hold buffers after their slew
-  repair. The bounded hold repair after global routing (`flow/purchasel_mshr/grt.tcl`) took hold from
-  -26.4 ps on 155 endpoints (run 016) to these 4; slew and setup repair do not yet follow it.
-- The scripted ECO on the routed database (`flow/common/eco_route.tcl`, target `eco-route`) is not part of
-  the build: on run 016's routed top its repairs ran, but its detailed route reported over a million
-  violations a third of the way through its first pass, for 977 and for 22 changed cells alike, where the
-  same route with no edit reported 244 (run 017). A route after an extraction in the same session, with
-  no edit, grew to 29 GB and was ended by the machine's memory limit; with the extraction in a separate
-  OpenROAD and the edits, the route grew to 27 GB a fifth of the way through and was stopped. The cause
-  was not found.
-- Flat timing across both levels on run 018 (`make flat-timing` within `make signoff`): FLAT TIMING FAIL,
-  func setup -40.8 ps at SS, hold -1.5 ps at FF, shift hold -1.3 ps at FF; SS hold (+6.3 ps) and shift
-  setup pass. `make check-targets` on run 018: CHECK TARGETS PASS (SLVT 10.4% of the chip; channels 5.4
-  um; partition insertion 288.9 ps; skew across the partition pins at most +33.1 ps against 55.6; IR 2.28%
-  from the bumps to the partition's cells against 3%). Reset X runs and scan shift pass there too.
-- Every `make layout-top` streams the partition's GDS again, which changes the file that the partition's
-  sign-off judged; the partition's sign-off has to follow it, as it did for run 016.
-- The ECO revision: the RTL patch, its bench runs and interface section are in eco/; the ECO on the routed
-  layouts and its equivalence proof are not built. The ECO bench has 13 runs.
-- Eight response RAM clock pins end 17 to 56 ps after the balance target (run 016): a delay buffer ahead
-  of a RAM pin slows it by more than the balance measured.
+- The top's two open items of run 020 (signoff/pending): output setup -21.7 ps at SS in func on the
+  path from `u_bank2/scan_out[7]` to `scan_out[25]`, a wire from the south-west partition to the east
+  edge that the global route read above 0 ps; and 12 slew pins at SS up to 342.4 ps (2 at TT, 322.0 ps).
+  The closure round of `make signoff` (`layout-top-closed`, routed ECO round with slew, setup and hold
+  repair) ran on run 020's layout and has no sign-off figures yet.
+- Flat timing and the own checks have not run on run 020. On run 018 flat timing failed (func setup
+  -40.8 ps at SS, hold -1.5 ps at FF, shift hold -1.3 ps at FF), on top-level paths that run 020 repaired
+  at their cause; check-targets, reset X runs and scan shift passed.
+- The top's sign-off of run 020 also fails its record check, since its cell area and wire length
+  changed from run 018's recorded figures; the figures are recorded from the final layout's run.
+- The partition's build folder of runs 018 and 020 is run 013's, carried over with its scripts
+  unchanged; `make signoff` from a clean checkout was last run end to end in run 018.
+- The ECO revision: the functional edit on the routed partition is proven equivalent to the synthesized
+  ECO RTL (ABC cec over 9,039 cut points) and adds 233 cells, removes 47 (run 021). Its routed round,
+  its sign-off (`signoff/mshr_bank_eco.toml`), the top's ECO revision, the hand-off of both revisions
+  and release 1.0 are not done. The edit's generator converges in one round from its committed
+  counterexamples (`eco/counterexamples.json`); from none it had not converged after seven rounds.
+- The routed ECO round (run 019) routes the partition clean with no edit and with 113 hold buffers. Its
+  first three router passes report about 240 spacing violations at clock wires that the round did not
+  touch, which the fourth clears; why the router flags them when it reads them back was not found. A
+  pin without an access point (DRT-1231) on a net the round did not touch restarts the router.
+- `duplicates` lists three pairs in new code: two inside `eco/edit.py` and `eco/netlist.py`, and the
+  bank and top sessions of `mk/handoff.mk`.
 - Mutant survivors that no port can reach are listed with their reasons in tb/README.rst.
 
 ## Using the repository
@@ -95,7 +95,11 @@ flops), which the specification sizes by their credit loops.
 | `make model` | the Murphi models of the protocol and the lookup pipeline (about 8 minutes, outside CI) |
 | `make place-bank`, `make place-top` | the flow of each level through detailed placement |
 | `make signoff` | every level from a clean checkout to GDS, then sign-off and the own checks (hours) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF per corner and SDC per mode of both levels of one revision (`HANDOFF_REVISION`, base or eco) in build/handoff/REVISION with a manifest, from finished results only |
+| `make eco-round` | a routed ECO round on a level's routed layout into an ORFS variant of its own (`ECO_LEVEL`, `ECO_VARIANT`, `ECO_ROUND_EDIT`) |
+| `make eco-edit-check` | the ECO revision's edit on the routed partition and its equivalence proof; `make eco-edit-fault` must fail |
+| `make derate-report` | the derate on the unshared clock paths of the top's worst setup paths |
+| `make pictures` | each level's final placement and routing side by side |
 | `make own-checks` | the project's own checks: reset X run, scan shift, flat timing, targets, floorplan |
 
 The project needs these tools, all on the machine: `signoff` (the project's sign-off: only its SIGNOFF PASS
