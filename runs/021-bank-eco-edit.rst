@@ -118,3 +118,32 @@ Failed or unchecked
   scan, which the check of the flops' pins above covers only by net name,
   with a one-off script, not by a target of make.
 * The signoff command was not run on the ECO revision.
+
+Routed round
+------------
+
+The edit then ran inside the routed ECO round of run 019 on run 018's
+partition layout, in the clone of run 020 (``make eco-round
+ECO_LEVEL=mshr_bank ECO_VARIANT=eco ECO_ROUND_EDIT=build/eco/edit/mshr_bank_edit.tcl``
+with every repair off, 3 threads), after ``make eco-edit-check`` had given
+``ECO EQUIV PASS: 9039 points proved`` in that clone::
+
+   ECO edit: 233 cells added, 47 removed, 287 pins moved, 433 nets touched
+   ECO: 562 cells new, removed, resized, moved or reconnected
+   ECO: 433 nets changed, 200 of them unrouted here
+
+The router's third pass stopped with DRT-1231 on
+``u_sequencer.g_slot[1].g_half[1].half_q[66]$_DFF_P_/SI``, a pin that the
+edit did not touch; the round unrouted its net and routed again. That route
+fell to 532 violations by its sixth pass and stayed there to the end::
+
+   [INFO DRT-0199]   Number of violations = 532.
+   Error: eco_route.tcl, 261 ECO: 532 detailed-route violations remain
+
+Metal spacing (263), end-of-line keep-out (141) and shorts (86, between
+old nets and the edit's new ones) make up most of them, on M2 and M3, and
+half of them lie within 10 um of (30, 60) um, in the lookup array, where
+the edit's cells were legalized among locked neighbours. The round took
+1 h 34 min at 10.2 GB. So the ECO revision has no routed layout yet; the
+next attempt needs room for the new cells there (moving unchanged
+neighbours, or spreading the edit), which is not done.
