@@ -14,8 +14,8 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work/$(HANDOFF_REVISION)
 HANDOFF_BANK_OUT = $(HANDOFF_OUT)/mshr_bank
 HANDOFF_TOP_OUT = $(HANDOFF_OUT)/purchasel_mshr
 HANDOFF_BANK_RESULTS = $(FLOW_WORK)/results/asap7/mshr_bank/$(HANDOFF_REVISION)
-# The base revision's top is the layout that its closure round wrote
-HANDOFF_TOP_VARIANT_base = closure
+# Each revision's top layout
+HANDOFF_TOP_VARIANT_base = base
 HANDOFF_TOP_VARIANT_eco = eco
 HANDOFF_TOP_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/$(HANDOFF_TOP_VARIANT_$(HANDOFF_REVISION))
 

@@ -46,11 +46,14 @@ layout-top: views-final
 
 # Close the top by a routed ECO round on its routed layout
 # The round times the layout with sign-off's parasitics of the routed top,
-# repairs slew, setup to a 15 ps margin and hold, and writes the final
-# layout as the ORFS variant closure, which the top's sign-off reads. It runs
-# again only when the routed top or the round's scripts changed. The setup
-# margin covers the 7 ps by which func read the scan output path of u_bank2
-# worse than the flow's mode in run 020.
+# repairs slew, setup to a 15 ps margin and hold, and writes the layout as
+# the ORFS variant closure, which the top's sign-off reads with
+# -D layout=closure. It runs again only when the routed top or the round's
+# scripts changed. The setup margin covers the 7 ps by which func read the
+# scan output path of u_bank2 worse than the flow's mode in run 020.
+# Not part of make signoff: on run 020's top the router met a pin without an
+# access point four times, each on a net the round had not touched (response
+# RAM inputs and one scan enable), and the round stopped after 1 h 47 min.
 TOP_BASE_SIGNOFF = $(CURDIR)/build/signoff/purchasel_mshr_base
 TOP_CLOSURE_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/closure
 .PHONY: layout-top-closed
@@ -71,7 +74,7 @@ layout-top-closed: layout-top
 	fi
 
 # Sign off the partition, then the top, then run the project's own checks
-signoff: layout-top-closed
+signoff: layout-top
 	@failed=""; \
 	signoff run signoff/mshr_bank.toml || failed="$$failed mshr_bank"; \
 	signoff run signoff/purchasel_mshr.toml || failed="$$failed purchasel_mshr"; \

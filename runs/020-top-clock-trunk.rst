@@ -114,7 +114,7 @@ u_bank2/scan_out[7] to scan_out[25]; 1 of 870 endpoints miss``. The wire
 runs from the south-west partition to the east edge. The global route read
 it above 0 ps in the flow's mode, and the routed wires made it slower. The
 constraints were left as they are, since a change there would start the
-top again from its floorplan; the closure round below repairs the path.
+top again from its floorplan. The closure round below was to repair it.
 
 Figures
 -------
@@ -140,3 +140,35 @@ Sign-off of the routed layout: ``SIGNOFF FAIL purchasel_mshr (not signed
 off): 26 passed; failed: clocks, record; open: slack, electrical``. The
 clocks check failed only on its pending row, which no longer had a miss to
 cover, and record on the changed cell area and wire length.
+
+Closure round
+-------------
+
+``make layout-top-closed`` then ran the routed ECO round of run 019 on this
+layout (sign-off's parasitics of the routed top, 12 threads). Its repairs
+worked on the flow's mode::
+
+   ECO before: worst setup slack -14.3 ps, hold slack 4.1 ps at slow
+   [INFO RSZ-0034] Found 16 slew violations.
+   [INFO RSZ-0038] Inserted 13 buffers in 15 nets.
+   final |       0 |       7 |        0 |      0 |     0 |    +0.0% |   15.948 |   -59901.4 |        0.0 |      0 | g_port\[1\].u_buffer.entry0\[53\]$_DFF_P_/D
+   ECO: 23 hold buffers added
+   ECO: 91 nets changed, 55 of them unrouted here
+
+The detailed route, however, stopped four times with DRT-1231, each time
+on a pin of a net that the round had not touched, and each stop started the
+route again with that net unrouted::
+
+   ECO route: g_drain\[2\].u_skid.lane_word\[72\]$_DFF_P_/SE has no access point, so net net4479 is routed again
+   ECO route: g_response\[2\].u_response.u_ram.u_ram/wdata_in[12] has no access point, so net net7992 is routed again
+   ECO route: g_response\[10\].u_response.u_ram.u_ram/wmask_in[41] has no access point, so net net97 is routed again
+   ECO route: g_response\[2\].u_response.u_ram.u_ram/waddr_in[1] has no access point, so net net14472 is routed again
+   Error: eco_route.tcl, 249 ECO route: pins without access points after 4 attempts
+
+Three of the four are response RAM input pins, in the bands before the RAM
+pins where the hold buffers stand. The round took 1 h 47 min and 30.7 GB.
+The first stop had also found that the router's error carries only its
+code, so the pin is now read from the round's log. ``make signoff`` goes
+back to signing off the routed layout; the round stays as
+``layout-top-closed``, outside the build. Unrouting the nets of every pin
+in those bands before the route, as the first stops suggest, was not tried.

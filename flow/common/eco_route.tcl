@@ -7,8 +7,9 @@
 # 877,448 violations after its first pass with no edit (run 019). That was
 # the cause of the million violations on the top in run 017. On the
 # partition a round with no edit, one with 113 hold buffers and one with a
-# test edit each route to 0 violations (run 019). The top has not been run
-# since.
+# test edit each route to 0 violations (run 019). On run 020's top the router
+# met a pin without an access point in four routes in a row, each on a net
+# the round had not touched, and the round stopped (run 020).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc

@@ -15,9 +15,8 @@ top `purchasel_mshr` was built again in run 020 (commit 4965f7c) with a shorter 
 after its hold buffers. Its routed layout passes 26 checks of its sign-off, among them DRC, LVS, routing,
 IR drop, clocks, levels, gatesim, equivalence, bench, coverage and mutants, and meets setup and hold on
 every register path. Two items stay open there (signoff/pending): one scan output path at -21.7 ps in
-func, and 12 slew pins at SS (2 at TT). `make signoff` now closes the top by a routed ECO round
-(`layout-top-closed`), which was running on run 020's layout when this was written and has no figures
-yet. Figures name their run; runs/runs.rst has them all.
+func, and 12 slew pins at SS (2 at TT). A routed ECO round on the top to close them stopped in its
+router (run 020). Figures name their run; runs/runs.rst has them all.
 
 ## RTL freeze
 
@@ -63,8 +62,9 @@ flops), which the specification sizes by their credit loops.
 - The top's two open items of run 020 (signoff/pending): output setup -21.7 ps at SS in func on the
   path from `u_bank2/scan_out[7]` to `scan_out[25]`, a wire from the south-west partition to the east
   edge that the global route read above 0 ps; and 12 slew pins at SS up to 342.4 ps (2 at TT, 322.0 ps).
-  The closure round of `make signoff` (`layout-top-closed`, routed ECO round with slew, setup and hold
-  repair) ran on run 020's layout and has no sign-off figures yet.
+  The routed ECO round meant to close them (`make layout-top-closed`) repaired both on its timing, but its
+  router stopped four times on pins without access points (DRT-1231), three of them response RAM inputs
+  among the hold buffers, each on a net the round had not touched (run 020). It is outside `make signoff`.
 - Flat timing and the own checks have not run on run 020. On run 018 flat timing failed (func setup
   -40.8 ps at SS, hold -1.5 ps at FF, shift hold -1.3 ps at FF), on top-level paths that run 020 repaired
   at their cause; check-targets, reset X runs and scan shift passed.
