@@ -126,7 +126,7 @@ flat-timing-case:
 	@rm -rf $(FLAT_TIMING_CASE) && mkdir -p $(FLAT_TIMING_CASE)/signoff
 	@grep -v '^#' tests/cases/flat_timing_missing_spef.list | while read -r file; do \
 	  mkdir -p $(FLAT_TIMING_CASE)/signoff/$$(dirname $$file); touch $(FLAT_TIMING_CASE)/signoff/$$file; done
-	$(call checks_expect_failure,flat-timing FLAT_TIMING_SOURCE=signoff FLAT_TIMING_SIGNOFF_DIR=$(FLAT_TIMING_CASE)/signoff,$(FLAT_TIMING_CASE)/case.log,'missing .*purchasel_mshr/parasitics/fast.spef',a missing SPEF)
+	$(call checks_expect_failure,flat-timing FLAT_TIMING_SOURCE=signoff FLAT_TIMING_SIGNOFF_DIR=$(FLAT_TIMING_CASE)/signoff,$(FLAT_TIMING_CASE)/case.log,'missing .*purchasel_mshr/parasitics/FF.spef',a missing SPEF)
 
 # Targets that sign-off and the floorplan check leave out
 .PHONY: check-targets check-targets-case

@@ -51,8 +51,9 @@ def latest_database(level):
             stop(f"no database {path}")
         match = re.match(r"(\d_\w+?)(\.odb|_)", path.name)
         return path, match.group(1) if match else path.stem
-    # The top's final layout is the closure round's, where it has run
-    variants = ["closure", "base"] if level == "purchasel_mshr" else ["base"]
+    # The top's final layout is the closure round's, where it has finished
+    closed = (RESULTS / level / "closure" / "6_final.odb").exists()
+    variants = ["closure", "base"] if level == "purchasel_mshr" and closed else ["base"]
     for variant in variants:
         for stage in STAGES:
             path = RESULTS / level / variant / f"{stage}.odb"

@@ -10,6 +10,8 @@ set levels {mshr_bank purchasel_mshr}
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 set modes {func shift}
 set corners {slow fast}
+# Sign-off names its corners by process
+set signoff_corner {slow SS fast FF}
 
 # Stop on anything that cannot be read or run
 proc stop {message} {
@@ -181,7 +183,7 @@ proc first_existing {files} {
 set signoff_dir [expr {[info exists ::env(FLAT_TIMING_SIGNOFF_DIR)] ? $::env(FLAT_TIMING_SIGNOFF_DIR) : "$project_dir/build/signoff"}]
 set missing [dict create signoff {} routed {}]
 foreach level $levels {
-  foreach file [list layout/final.v parasitics/slow.spef parasitics/fast.spef] {
+  foreach file [list layout/final.v parasitics/SS.spef parasitics/FF.spef] {
     if {![file exists $signoff_dir/$level/$file]} {
       dict lappend missing signoff $signoff_dir/$level/$file
     }
@@ -221,7 +223,7 @@ foreach level $levels {
     signoff {
       dict set netlist $level $signoff_dir/$level/layout/final.v
       foreach corner $corners {
-        dict set spef $level $corner $signoff_dir/$level/parasitics/$corner.spef
+        dict set spef $level $corner $signoff_dir/$level/parasitics/[dict get $signoff_corner $corner].spef
       }
       dict set propagated $level 1
       puts "flat-timing: $level from sign-off's extraction in $signoff_dir/$level"
