@@ -139,7 +139,10 @@ Utilization of the core         68.9%        68.7%
 Sign-off of the routed layout: ``SIGNOFF FAIL purchasel_mshr (not signed
 off): 26 passed; failed: clocks, record; open: slack, electrical``. The
 clocks check failed only on its pending row, which no longer had a miss to
-cover, and record on the changed cell area and wire length.
+cover, and record on the changed cell area and wire length. With the
+pending list brought to this run, ``signoff run --record`` on the same
+layout gave ``SIGNOFF OPEN purchasel_mshr (not signed off): 27 passed;
+open: slack, electrical`` and wrote runs/signoff.csv.
 
 Closure round
 -------------
@@ -172,3 +175,25 @@ code, so the pin is now read from the round's log. ``make signoff`` goes
 back to signing off the routed layout; the round stays as
 ``layout-top-closed``, outside the build. Unrouting the nets of every pin
 in those bands before the route, as the first stops suggest, was not tried.
+
+Own checks
+----------
+
+``make own-checks`` in the clone, on this routed layout::
+
+   RESET XCHECK PASS          (RTL, netlist and layout)
+   SCAN SHIFT PASS            balance: chains of 461 to 465 flops, 24100 in all
+   func   slow  setup        -5.0         -7.6  FAIL
+   func   fast  hold          6.0          0.0  PASS
+   shift  fast  hold          6.0          0.0  PASS
+   FLAT TIMING FAIL
+
+The flat miss is ``g_port[14].u_buffer.entry0[53]$_DFF_P_/D``, a PE input
+register, 5.0 ps short where sign-off with the partition views reads every
+register path met. The first flat run took the flow's extraction instead of
+sign-off's, since sign-off names its SPEF files by corner (SS, FF) and the
+script looked for slow and fast; that was corrected and both gave the same
+figures. The first ``check-targets`` ran before the record run of sign-off
+had written its report and on the closure round's unfinished copy of the
+routed top, and failed on the missing IR report; the script now takes the
+closure round's top only once it has finished.

@@ -191,7 +191,7 @@ in this folder under its number.
      - 55.25%
    * - 020
      - purchasel_mshr, partition trunk and one root at the port, repair after the hold buffers
-     - routed, GDS, sign-off whole (SIGNOFF FAIL on clocks' stale pending row and record; slack, electrical open; 26 checks pass)
+     - routed, GDS, sign-off whole (SIGNOFF OPEN with --record, 27 checks pass; slack, electrical open); closure round stopped on DRT-1231
      - -21.7 (scan output); +5.3 on registers
      - -21.7 (1 endpoint)
      - +5.1 (SS), +6.1 (FF)

@@ -19,15 +19,15 @@ purchasel_mshr,bench_cycles,1198
 purchasel_mshr,bench_fill_lines_per_cycle,0.5
 purchasel_mshr,bench_fill_words_per_cycle,8
 purchasel_mshr,bench_requests_per_cycle,4
-purchasel_mshr,cell_area_um2,6585.87
+purchasel_mshr,cell_area_um2,6431.12
 purchasel_mshr,core_area_um2,69763.1
 purchasel_mshr,die_area_um2,70353.7
 purchasel_mshr,excepted_endpoints,0
 purchasel_mshr,exceptions,2
-purchasel_mshr,hold_slack_ns,-0.002393
+purchasel_mshr,hold_slack_ns,0.005058
 purchasel_mshr,period_ns,1.111
-purchasel_mshr,power_mw,184.995
-purchasel_mshr,setup_slack_ns,-0.039121
+purchasel_mshr,power_mw,183.052
+purchasel_mshr,setup_slack_ns,-0.021719
 purchasel_mshr,synth_cells,32372
 purchasel_mshr,timed_endpoints,35918
-purchasel_mshr,wire_length_um,714470
+purchasel_mshr,wire_length_um,697675

@@ -12,9 +12,9 @@ crossbars between them.
 **Status: not signed off.** The partition `mshr_bank` passes its whole sign-off: SIGNOFF PASS, 29
 checks with its die-area goal, on the layout of run 013, which runs 018 and 020 reused unchanged. The
 top `purchasel_mshr` was built again in run 020 (commit 4965f7c) with a shorter clock tree and repair
-after its hold buffers. Its routed layout passes 26 checks of its sign-off, among them DRC, LVS, routing,
-IR drop, clocks, levels, gatesim, equivalence, bench, coverage and mutants, and meets setup and hold on
-every register path. Two items stay open there (signoff/pending): one scan output path at -21.7 ps in
+after its hold buffers. Its sign-off with `--record` gives SIGNOFF OPEN, 27 passed, among them DRC, LVS,
+routing, IR drop, clocks, levels, goals, gatesim, equivalence, bench, coverage and mutants, and it meets
+setup and hold on every register path. Two items stay open there (signoff/pending): one scan output path at -21.7 ps in
 func, and 12 slew pins at SS (2 at TT). A routed ECO round on the top to close them stopped in its
 router (run 020). Figures name their run; runs/runs.rst has them all.
 
@@ -65,11 +65,11 @@ flops), which the specification sizes by their credit loops.
   The routed ECO round meant to close them (`make layout-top-closed`) repaired both on its timing, but its
   router stopped four times on pins without access points (DRT-1231), three of them response RAM inputs
   among the hold buffers, each on a net the round had not touched (run 020). It is outside `make signoff`.
-- Flat timing and the own checks have not run on run 020. On run 018 flat timing failed (func setup
-  -40.8 ps at SS, hold -1.5 ps at FF, shift hold -1.3 ps at FF), on top-level paths that run 020 repaired
-  at their cause; check-targets, reset X runs and scan shift passed.
-- The top's sign-off of run 020 also fails its record check, since its cell area and wire length
-  changed from run 018's recorded figures; the figures are recorded from the final layout's run.
+- Own checks on run 020: RESET XCHECK PASS (RTL, netlist, layout) and SCAN SHIFT PASS (52 chains of 461
+  to 465 flops). FLAT TIMING FAIL: func setup -5.0 ps at SS on two PE input registers of port 14
+  (`g_port[14].u_buffer.entry0[53]`, TNS -7.6 ps), where sign-off with the partition views reads every
+  register path met; func hold +6.0 ps at FF and every shift check pass (run 018: setup -40.8, hold
+  -1.5 ps). Why flat timing reads that input path 10 ps worse than sign-off was not found.
 - The partition's build folder of runs 018 and 020 is run 013's, carried over with its scripts
   unchanged; `make signoff` from a clean checkout was last run end to end in run 018.
 - The ECO revision: the functional edit on the routed partition is proven equivalent to the synthesized
