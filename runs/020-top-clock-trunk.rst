@@ -197,3 +197,8 @@ figures. The first ``check-targets`` ran before the record run of sign-off
 had written its report and on the closure round's unfinished copy of the
 routed top, and failed on the missing IR report; the script now takes the
 closure round's top only once it has finished.
+
+Run again after the record run, ``make check-targets`` gave ``CHECK TARGETS
+PASS``: SLVT 10.4% of the chip, channels 5.4 um, partition insertion
+288.9 ps, skew across the partition pins at most +52.7 ps (u_bank1, against
+55.6; the trunk's 15 ps of lateness is part of it), IR drop 2.28% in all.

@@ -65,8 +65,9 @@ flops), which the specification sizes by their credit loops.
   The routed ECO round meant to close them (`make layout-top-closed`) repaired both on its timing, but its
   router stopped four times on pins without access points (DRT-1231), three of them response RAM inputs
   among the hold buffers, each on a net the round had not touched (run 020). It is outside `make signoff`.
-- Own checks on run 020: RESET XCHECK PASS (RTL, netlist, layout) and SCAN SHIFT PASS (52 chains of 461
-  to 465 flops). FLAT TIMING FAIL: func setup -5.0 ps at SS on two PE input registers of port 14
+- Own checks on run 020: RESET XCHECK PASS (RTL, netlist, layout), SCAN SHIFT PASS (52 chains of 461
+  to 465 flops) and CHECK TARGETS PASS (SLVT 10.4% of the chip, channels 5.4 um, partition insertion
+  288.9 ps, skew across the partition pins at most +52.7 ps against 55.6, IR 2.28% in all). FLAT TIMING FAIL: func setup -5.0 ps at SS on two PE input registers of port 14
   (`g_port[14].u_buffer.entry0[53]`, TNS -7.6 ps), where sign-off with the partition views reads every
   register path met; func hold +6.0 ps at FF and every shift check pass (run 018: setup -40.8, hold
   -1.5 ps). Why flat timing reads that input path 10 ps worse than sign-off was not found.
