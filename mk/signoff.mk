@@ -56,11 +56,17 @@ layout-top: views-final
 # RAM inputs and one scan enable), and the round stopped after 1 h 47 min.
 TOP_BASE_SIGNOFF = $(CURDIR)/build/signoff/purchasel_mshr_base
 TOP_CLOSURE_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/closure
+# The round repairs on sign-off's parasitics of the routed top, then routes
+# every net again from its guide, which moves slack and slew by a few ps;
+# the margins leave room for that and for flat timing, which read a PE
+# input path of run 020 10 ps worse than sign-off.
+TOP_CLOSURE_SETUP_MARGIN = 20
+TOP_CLOSURE_SLEW_MARGIN = 10
 .PHONY: layout-top-closed
 layout-top-closed: layout-top
 	@stamp=$(TOP_CLOSURE_RESULTS)/6_final.inputs; \
-	hash=$$(cat $(FLOW_TOP_RESULTS)/6_final.odb flow/common/eco_route.tcl flow/common/repair.tcl \
-	  mk/eco_route.mk | sha256sum | cut -d ' ' -f 1); \
+	hash=$$( (cat $(FLOW_TOP_RESULTS)/6_final.odb flow/common/eco_route.tcl flow/common/repair.tcl \
+	  mk/eco_route.mk; echo $(TOP_CLOSURE_SETUP_MARGIN) $(TOP_CLOSURE_SLEW_MARGIN)) | sha256sum | cut -d ' ' -f 1); \
 	if [ -s $(TOP_CLOSURE_RESULTS)/6_final.gds ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
 	  echo "layout-top-closed: the routed top and the round are unchanged, the closed layout stands"; \
 	else \
@@ -69,7 +75,8 @@ layout-top-closed: layout-top
 	    --out $(TOP_BASE_SIGNOFF) && \
 	  $(MAKE) --no-print-directory eco-round ECO_LEVEL=purchasel_mshr ECO_SOURCE_VARIANT=$(FLOW_TOP_VARIANT) \
 	    ECO_VARIANT=closure ECO_PARASITICS=$(TOP_BASE_SIGNOFF)/parasitics ECO_REPAIR_CLOCK=0 \
-	    ECO_SETUP_MARGIN=15 && \
+	    ECO_SETUP_MARGIN=$(TOP_CLOSURE_SETUP_MARGIN) ECO_SLEW_MARGIN=$(TOP_CLOSURE_SLEW_MARGIN) \
+	    ECO_REROUTE=all && \
 	  echo $$hash > $$stamp; \
 	fi
 

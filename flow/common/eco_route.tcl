@@ -154,7 +154,7 @@ if {[eco_switch ECO_REPAIR_CLOCK 1]} {
   puts "ECO: [eco_clock_slew] clock buffers upsized"
 }
 if {[eco_switch ECO_REPAIR_DESIGN 1]} {
-  repair_design -slew_margin 5 -cap_margin 5
+  repair_design -slew_margin [eco_setting ECO_SLEW_MARGIN 5] -cap_margin 5
 }
 if {[eco_switch ECO_REPAIR_SETUP 1]} {
   repair_timing -setup -setup_margin [eco_setting ECO_SETUP_MARGIN 3] -skip_gate_cloning
@@ -194,6 +194,35 @@ set nets [concat [eco_changed_nets $before] \
 set nets [lsort -unique [lsearch -all -inline -not $nets NULL]]
 puts "ECO: [llength $nets] nets changed, [eco_unroute $nets] of them unrouted here"
 global_route -end_incremental
+
+# Route every signal net again from its guide, if the round asks for it
+# On run 020's top the router met pins without access points on untouched
+# nets in four incremental routes in a row, and on the partition the edit's
+# incremental route kept 532 violations through 60 passes, 226 of them
+# between clock wires that it had read in routed and the supply rails. A
+# route from the guides alone computes every pin's access afresh, as the
+# flow's own route does. The guides stay: the global route above has
+# rewritten those of the changed nets.
+if {[eco_setting ECO_REROUTE changed] eq "all"} {
+  set signal_nets {}
+  foreach net [$::eco_block getNets] {
+    if {![$net isSpecial]} {
+      lappend signal_nets $net
+    }
+  }
+  set unguided 0
+  foreach net $signal_nets {
+    if {[$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  if {$unguided > 0} {
+    error "ECO: $unguided nets have no guide for a full route"
+  }
+  puts "ECO: every signal net is routed again, [eco_unroute $signal_nets] wires removed"
+} elseif {[eco_setting ECO_REROUTE changed] ne "changed"} {
+  error "ECO: ECO_REROUTE is changed or all, not [eco_setting ECO_REROUTE changed]"
+}
 puts "ECO: [eco_open_nets] nets to route"
 
 # Route with the flow's own arguments
