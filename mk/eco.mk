@@ -37,13 +37,13 @@ define eco_design
 	  $(SIM_DESIGN) > $(1)/purchasel_mshr.json
 endef
 
-# Write the partition's design description for the ECO sign-off: the patched RTL, and the twelve runs
+# Write a level's design description for the ECO sign-off: the patched RTL, and the twelve runs
 # with the ECO switch. Sign-off allows twelve runs a bench, so the ECO run is an extra bench there.
-# $(1) folder
-define eco_bank_design
+# $(1) folder, $(2) level, $(3) file written in the folder
+define eco_level_design
 	@jq --arg dir "$(1)/" --arg switch " $(ECO_SWITCH)" \
 	  '.files |= map($$dir + .) | .bench.files |= map(if startswith("rtl/") then $$dir + . else . end) | .bench.plusargs |= map(. + $$switch)' \
-	  designs/mshr_bank.json > $(1)/mshr_bank.json
+	  designs/$(2).json > $(1)/$(3)
 endef
 
 .PHONY: eco-rtl eco-test eco-faults eco-patch eco-size
@@ -51,10 +51,11 @@ endef
 # Build the ECO revision's RTL
 eco-rtl: $(ECO_DIR)/rtl.stamp
 
-$(ECO_DIR)/rtl.stamp: $(ECO_PATCH) $(shell find rtl -type f) $(SIM_DESIGN) designs/mshr_bank.json
+$(ECO_DIR)/rtl.stamp: $(ECO_PATCH) $(shell find rtl -type f) $(SIM_DESIGN) designs/mshr_bank.json designs/purchasel_mshr.json
 	$(call eco_apply,$(ECO_DIR),$(ECO_PATCH))
 	$(call eco_design,$(ECO_DIR))
-	$(call eco_bank_design,$(ECO_DIR))
+	$(call eco_level_design,$(ECO_DIR),mshr_bank,mshr_bank.json)
+	$(call eco_level_design,$(ECO_DIR),purchasel_mshr,purchasel_mshr_eco.json)
 	@touch $@
 
 # Run every bench run and the ECO run on the ECO revision

@@ -15,7 +15,7 @@ HANDOFF_BANK_OUT = $(HANDOFF_OUT)/mshr_bank
 HANDOFF_TOP_OUT = $(HANDOFF_OUT)/purchasel_mshr
 HANDOFF_BANK_RESULTS = $(FLOW_WORK)/results/asap7/mshr_bank/$(HANDOFF_REVISION)
 # Each revision's top layout
-HANDOFF_TOP_VARIANT_base = base
+HANDOFF_TOP_VARIANT_base = closure
 HANDOFF_TOP_VARIANT_eco = eco
 HANDOFF_TOP_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/$(HANDOFF_TOP_VARIANT_$(HANDOFF_REVISION))
 

@@ -46,14 +46,13 @@ layout-top: views-final
 
 # Close the top by a routed ECO round on its routed layout
 # The round times the layout with sign-off's parasitics of the routed top,
-# repairs slew, setup to a 15 ps margin and hold, and writes the layout as
-# the ORFS variant closure, which the top's sign-off reads with
-# -D layout=closure. It runs again only when the routed top or the round's
-# scripts changed. The setup margin covers the 7 ps by which func read the
-# scan output path of u_bank2 worse than the flow's mode in run 020.
-# Not part of make signoff: on run 020's top the router met a pin without an
-# access point four times, each on a net the round had not touched (response
-# RAM inputs and one scan enable), and the round stopped after 1 h 47 min.
+# repairs slew, setup and hold, routes every net again from its guide, and
+# writes the layout as the ORFS variant closure, which the top's sign-off
+# reads. It runs again only when the routed top or the round's scripts
+# changed. On run 020's top, incremental routes met a pin without an access
+# point four times in a row, each on a net the round had not touched
+# (response RAM inputs and one scan enable), and the round stopped after
+# 1 h 47 min; a route of every net computes every pin's access afresh.
 TOP_BASE_SIGNOFF = $(CURDIR)/build/signoff/purchasel_mshr_base
 TOP_CLOSURE_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/closure
 # The round repairs on sign-off's parasitics of the routed top, then routes
@@ -80,11 +79,15 @@ layout-top-closed: layout-top
 	  echo $$hash > $$stamp; \
 	fi
 
-# Sign off the partition, then the top, then run the project's own checks
-signoff: layout-top
+# Build both revisions, sign off each level of each, partition first, then run the project's own checks
+# The base top is the closure round's layout (layout-top-closed); the ECO revision is built from the
+# base's routed databases (mk/revision.mk).
+signoff: layout-top-closed layout-top-eco
 	@failed=""; \
 	signoff run signoff/mshr_bank.toml || failed="$$failed mshr_bank"; \
 	signoff run signoff/purchasel_mshr.toml || failed="$$failed purchasel_mshr"; \
+	signoff run signoff/mshr_bank_eco.toml || failed="$$failed mshr_bank-eco"; \
+	signoff run signoff/purchasel_mshr_eco.toml || failed="$$failed purchasel_mshr-eco"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF RUN FAIL:$$failed"; exit 1; fi; \
 	echo "SIGNOFF RUN DONE: read each level's verdict above"
@@ -97,8 +100,8 @@ bump-sources:
 	  | grep '^sources\.' > build/bump_sources.toml
 	test $$(wc -l < build/bump_sources.toml) -eq 2
 	awk 'FNR == NR {line[$$1] = $$0; next} $$1 in line {print line[$$1]; next} {print}' \
-	  build/bump_sources.toml signoff/purchasel_mshr.toml > build/purchasel_mshr.toml
-	mv build/purchasel_mshr.toml signoff/purchasel_mshr.toml
+	  build/bump_sources.toml signoff/purchasel_mshr.common.toml > build/purchasel_mshr.common.toml
+	mv build/purchasel_mshr.common.toml signoff/purchasel_mshr.common.toml
 
 # Write the partition's feed points, under the top's M7 straps, into its sign-off file
 .PHONY: partition-sources

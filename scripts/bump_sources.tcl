@@ -1,5 +1,5 @@
 # Bump feed points of the top grid
-# Prints the [power] sources of signoff/purchasel_mshr.toml: one point per bump,
+# Prints the [power] sources of signoff/purchasel_mshr.common.toml: one point per bump,
 # bumps every BUMP_PITCH_Y um along a supply's M9 strap, on the first of its
 # straps from the west edge and on each one at least BUMP_PITCH_X um east of
 # the last strap chosen.

@@ -1,0 +1,63 @@
+# ECO revision layouts: the partition's scripted ECO on its routed base, its views, and the top around them
+#
+# The base revision is built by layout-bank and layout-top-closed; nothing here writes into its
+# variants. The ECO partition is the ORFS variant eco of mshr_bank, the ECO top the variant eco of
+# purchasel_mshr.
+
+.PHONY: layout-bank-eco views-eco layout-top-eco
+
+ECO_BANK_RESULTS = $(FLOW_WORK)/results/asap7/mshr_bank/eco
+ECO_BANK_VIEWS = $(FLOW_WORK)/mshr_bank/views_eco
+ECO_TOP_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/eco
+ECO_BANK_BASE_SIGNOFF = $(CURDIR)/build/signoff/mshr_bank_base
+
+# The partition: the functional edit on the routed base, then every net routed again
+# The edit places its cells with every base cell locked. Its incremental route in run 021 kept 532
+# violations through 60 passes in the lookup array, 226 of them between clock wires that it had read
+# in routed and the supply rails, so the round routes every signal net again from its guide. No
+# repair runs, so that only the edit's cells are added or removed.
+layout-bank-eco: layout-bank eco-synth eco-edit-check
+	@stamp=$(ECO_BANK_RESULTS)/6_final.inputs; \
+	hash=$$(cat $(FLOW_BANK_RESULTS)/6_final.odb $(ECO_EDIT_TCL) $(ECO_SYNTH) flow/common/eco_route.tcl \
+	  flow/common/repair.tcl mk/eco_route.mk | sha256sum | cut -d ' ' -f 1); \
+	if [ -s $(ECO_BANK_RESULTS)/6_final.gds ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "layout-bank-eco: the base partition and the edit are unchanged, the ECO partition stands"; \
+	else \
+	  rm -f $$stamp && \
+	  signoff run signoff/mshr_bank.toml --only parasitics --out $(ECO_BANK_BASE_SIGNOFF) && \
+	  $(MAKE) --no-print-directory eco-round ECO_LEVEL=mshr_bank ECO_SOURCE_VARIANT=$(FLOW_BANK_VARIANT) \
+	    ECO_VARIANT=eco ECO_PARASITICS=$(ECO_BANK_BASE_SIGNOFF)/parasitics ECO_ROUND_EDIT=$(ECO_EDIT_TCL) \
+	    ECO_REPAIR_CLOCK=0 ECO_REPAIR_DESIGN=0 ECO_REPAIR_SETUP=0 ECO_REPAIR_HOLD=0 ECO_REROUTE=all && \
+	  echo $$hash > $$stamp; \
+	fi
+
+# The ECO partition's views, one corner a session, from its final layout
+views-eco: layout-bank-eco
+	@stamp=$(ECO_BANK_VIEWS)/6_final.sha256; \
+	hash=$$(sha256sum < $(ECO_BANK_RESULTS)/6_final.odb | cut -d ' ' -f 1); \
+	if [ -e $(ECO_BANK_VIEWS)/mshr_bank.lef ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "views-eco: the ECO partition's final layout is unchanged, its views stand"; \
+	else \
+	  $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mshr_bank/config.mk FLOW_VARIANT=eco \
+	    views VIEW_SOURCE=6_final VIEW_DIR=$(ECO_BANK_VIEWS) && echo $$hash > $$stamp; \
+	fi
+
+# The top: the base's closed layout around the ECO partition
+# The requirements freeze the top for the ECO, and the partition keeps its pins and outline, so the
+# top's routed layout is taken as it is. Its final report and GDS are written again with the ECO
+# partition's views and GDS.
+ECO_TOP_FLOW = $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/purchasel_mshr/config.mk FLOW_VARIANT=eco \
+  BANK_VIEWS=$(ECO_BANK_VIEWS) ADDITIONAL_GDS=$(ECO_BANK_RESULTS)/6_final.gds
+layout-top-eco: layout-top-closed views-eco
+	@stamp=$(ECO_TOP_RESULTS)/6_final.inputs; \
+	hash=$$(cat $(TOP_CLOSURE_RESULTS)/6_1_fill.odb $(ECO_BANK_RESULTS)/6_final.gds $(ECO_BANK_VIEWS)/6_final.sha256 \
+	  | sha256sum | cut -d ' ' -f 1); \
+	if [ -s $(ECO_TOP_RESULTS)/6_final.gds ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "layout-top-eco: the closed top and the ECO partition are unchanged, the ECO top stands"; \
+	else \
+	  rm -f $$stamp && mkdir -p $(ECO_TOP_RESULTS) && rm -f $(ECO_TOP_RESULTS)/6_* && \
+	  cp $(TOP_CLOSURE_RESULTS)/6_1_fill.odb $(TOP_CLOSURE_RESULTS)/6_1_fill.sdc $(TOP_CLOSURE_RESULTS)/5_route.sdc \
+	    $(ECO_TOP_RESULTS)/ && \
+	  $(ECO_TOP_FLOW) do-6_final.sdc do-6_report do-gds && \
+	  echo $$hash > $$stamp; \
+	fi
