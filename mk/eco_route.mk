@@ -9,6 +9,8 @@
 # ECO_REPAIR_HOLD) are on unless set to 0.
 ECO_LEVEL ?= mshr_bank
 ECO_SOURCE_VARIANT ?= base
+# The source's routed database: 5_route of a flow's variant, 6_1_fill of an earlier round's
+ECO_SOURCE_STAGE ?= 5_route
 ECO_VARIANT ?= eco
 ECO_PARASITICS ?= $(CURDIR)/build/signoff/$(ECO_LEVEL)/parasitics
 ECO_ROUND_EDIT ?=
@@ -24,13 +26,14 @@ ECO_SPEF = slow $(ECO_PARASITICS)/SS.spef fast $(ECO_PARASITICS)/FF.spef
 eco-round:
 	@test -f $(ECO_LEVEL_CONFIG) || { echo "eco-round: no level $(ECO_LEVEL) in flow/"; exit 1; }
 	@test "$(ECO_VARIANT)" != "$(ECO_SOURCE_VARIANT)" || { echo "eco-round: the round needs a variant of its own"; exit 1; }
-	@for file in $(ECO_SOURCE_RESULTS)/5_route.odb $(ECO_SOURCE_RESULTS)/5_route.sdc $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef; do \
+	@for file in $(ECO_SOURCE_RESULTS)/$(ECO_SOURCE_STAGE).odb $(ECO_SOURCE_RESULTS)/$(ECO_SOURCE_STAGE).sdc $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef; do \
 	  test -f $$file || { echo "eco-round: $$file is missing"; exit 1; }; \
 	done
 	@if [ -n "$(ECO_ROUND_EDIT)" ] && [ ! -f "$(ECO_ROUND_EDIT)" ]; then echo "eco-round: $(ECO_ROUND_EDIT) is missing"; exit 1; fi
-	@echo "eco-round: $(ECO_LEVEL) from variant $(ECO_SOURCE_VARIANT) into variant $(ECO_VARIANT)"
+	@echo "eco-round: $(ECO_LEVEL) from $(ECO_SOURCE_STAGE) of variant $(ECO_SOURCE_VARIANT) into variant $(ECO_VARIANT)"
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_*
-	cp $(ECO_SOURCE_RESULTS)/5_route.odb $(ECO_SOURCE_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	cp $(ECO_SOURCE_RESULTS)/$(ECO_SOURCE_STAGE).odb $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_SOURCE_RESULTS)/$(ECO_SOURCE_STAGE).sdc $(ECO_RESULTS)/5_route.sdc
 	ECO_SPEF='$(ECO_SPEF)' ECO_EDIT_TCL='$(abspath $(ECO_ROUND_EDIT))' $(ECO_FLOW) eco-route
 	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds

@@ -11,23 +11,42 @@ ECO_BANK_VIEWS = $(FLOW_WORK)/mshr_bank/views_eco
 ECO_TOP_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/eco
 ECO_BANK_BASE_SIGNOFF = $(CURDIR)/build/signoff/mshr_bank_base
 
-# The partition: the functional edit on the routed base, then every net routed again
-# The edit places its cells with every base cell locked. Its incremental route in run 021 kept 532
-# violations through 60 passes in the lookup array, 226 of them between clock wires that it had read
-# in routed and the supply rails, so the round routes every signal net again from its guide. No
-# repair runs, so that only the edit's cells are added or removed.
+# The partition: the functional edit on the routed base, then a repair round
+# Round 1 (variant eco_edit) places the edit's cells with every base cell locked and routes every
+# signal net again from its guide: its incremental route in run 021 kept 532 violations through 60
+# passes in the lookup array, 226 of them between clock wires that it had read in routed and the
+# supply rails. The edit copies the ECO netlist's cones as synthesized, before any buffering, so one
+# of its inverters drove 102 loads at 1.6 ns of slew and the worst path missed by 1.3 ns (run 022).
+# Round 2 (variant eco, which holds the ECO netlist of eco-synth) therefore repairs slew, setup and
+# hold on sign-off's parasitics of round 1, with the clock tree left as it is, and routes the nets it
+# changed.
+ECO_EDIT_RESULTS = $(FLOW_WORK)/results/asap7/mshr_bank/eco_edit
+ECO_EDIT_SIGNOFF = $(CURDIR)/build/signoff/mshr_bank_eco_edit
 layout-bank-eco: layout-bank eco-synth eco-edit-check
-	@stamp=$(ECO_BANK_RESULTS)/6_final.inputs; \
+	@stamp=$(ECO_EDIT_RESULTS)/6_final.inputs; \
 	hash=$$(cat $(FLOW_BANK_RESULTS)/6_final.odb $(ECO_EDIT_TCL) $(ECO_SYNTH) flow/common/eco_route.tcl \
 	  flow/common/repair.tcl mk/eco_route.mk | sha256sum | cut -d ' ' -f 1); \
-	if [ -s $(ECO_BANK_RESULTS)/6_final.gds ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
-	  echo "layout-bank-eco: the base partition and the edit are unchanged, the ECO partition stands"; \
+	if [ -s $(ECO_EDIT_RESULTS)/6_final.gds ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "layout-bank-eco: the base partition and the edit are unchanged, round 1 stands"; \
 	else \
 	  rm -f $$stamp && \
 	  signoff run signoff/mshr_bank.toml --only parasitics --out $(ECO_BANK_BASE_SIGNOFF) && \
 	  $(MAKE) --no-print-directory eco-round ECO_LEVEL=mshr_bank ECO_SOURCE_VARIANT=$(FLOW_BANK_VARIANT) \
-	    ECO_VARIANT=eco ECO_PARASITICS=$(ECO_BANK_BASE_SIGNOFF)/parasitics ECO_ROUND_EDIT=$(ECO_EDIT_TCL) \
+	    ECO_VARIANT=eco_edit ECO_PARASITICS=$(ECO_BANK_BASE_SIGNOFF)/parasitics ECO_ROUND_EDIT=$(ECO_EDIT_TCL) \
 	    ECO_REPAIR_CLOCK=0 ECO_REPAIR_DESIGN=0 ECO_REPAIR_SETUP=0 ECO_REPAIR_HOLD=0 ECO_REROUTE=all && \
+	  echo $$hash > $$stamp; \
+	fi
+	@stamp=$(ECO_BANK_RESULTS)/6_final.inputs; \
+	hash=$$(cat $(ECO_EDIT_RESULTS)/6_1_fill.odb flow/common/eco_route.tcl flow/common/repair.tcl mk/eco_route.mk \
+	  | sha256sum | cut -d ' ' -f 1); \
+	if [ -s $(ECO_BANK_RESULTS)/6_final.gds ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "layout-bank-eco: round 1 is unchanged, the ECO partition stands"; \
+	else \
+	  rm -f $$stamp && \
+	  signoff run signoff/mshr_bank_eco.toml --only parasitics -D variant=eco_edit --out $(ECO_EDIT_SIGNOFF) && \
+	  $(MAKE) --no-print-directory eco-round ECO_LEVEL=mshr_bank ECO_SOURCE_VARIANT=eco_edit ECO_SOURCE_STAGE=6_1_fill \
+	    ECO_VARIANT=eco ECO_PARASITICS=$(ECO_EDIT_SIGNOFF)/parasitics ECO_REPAIR_CLOCK=0 \
+	    ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_HOLD_TARGET=3 && \
 	  echo $$hash > $$stamp; \
 	fi
 

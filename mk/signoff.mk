@@ -75,6 +75,7 @@ layout-top-closed: layout-top
 	  $(MAKE) --no-print-directory eco-round ECO_LEVEL=purchasel_mshr ECO_SOURCE_VARIANT=$(FLOW_TOP_VARIANT) \
 	    ECO_VARIANT=closure ECO_PARASITICS=$(TOP_BASE_SIGNOFF)/parasitics ECO_REPAIR_CLOCK=0 \
 	    ECO_SETUP_MARGIN=$(TOP_CLOSURE_SETUP_MARGIN) ECO_SLEW_MARGIN=$(TOP_CLOSURE_SLEW_MARGIN) \
+	    ECO_REPAIR_DESIGN=size ECO_SETUP_SIZING=1 \
 	    ECO_REROUTE=all && \
 	  echo $$hash > $$stamp; \
 	fi

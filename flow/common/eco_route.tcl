@@ -14,6 +14,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(PROJECT_DIR)/flow/common/repair.tcl
+# Keep the repairs to the flow's cells
+# The flow's own steps set the dont-use list themselves; without it, the
+# round's repair_design on run 020's top buffered PE input nets with
+# HB1xp67 delay cells, one of which drove 33 fF at 548 ps (run 022).
+set_dont_use $::env(DONT_USE_CELLS)
 set ::eco_block [ord::get_db_block]
 set ::eco_start [clock seconds]
 puts "ECO: edit [eco_setting ECO_EDIT_TCL none], repairs of clock edges\
@@ -153,12 +158,22 @@ if {[eco_setting ECO_EDIT_TCL ""] ne ""} {
 if {[eco_switch ECO_REPAIR_CLOCK 1]} {
   puts "ECO: [eco_clock_slew] clock buffers upsized"
 }
-if {[eco_switch ECO_REPAIR_DESIGN 1]} {
+# ECO_REPAIR_DESIGN=size upsizes drivers only, ECO_SETUP_SIZING=1 keeps the
+# setup repair to sizes, pin swaps and thresholds: neither adds a net, so
+# sign-off's SPEF still describes every net that the round times.
+if {[eco_setting ECO_REPAIR_DESIGN 1] eq "size"} {
+  puts "ECO: [eco_slew_upsize [eco_setting ECO_SLEW_LIMIT 320.0] [eco_setting ECO_SLEW_MARGIN 5]] drivers upsized for slew"
+} elseif {[eco_switch ECO_REPAIR_DESIGN 1]} {
   repair_design -slew_margin [eco_setting ECO_SLEW_MARGIN 5] -cap_margin 5
 }
 if {[eco_switch ECO_REPAIR_SETUP 1]} {
-  repair_timing -setup -setup_margin [eco_setting ECO_SETUP_MARGIN 3] -skip_gate_cloning
+  set setup_arguments [list -setup -setup_margin [eco_setting ECO_SETUP_MARGIN 3] -skip_gate_cloning]
+  if {[eco_switch ECO_SETUP_SIZING 0]} {
+    lappend setup_arguments -skip_buffering -skip_buffer_removal
+  }
+  repair_timing {*}$setup_arguments
 }
+eco_report repaired
 
 # Add hold buffers ahead of the endpoints under the target
 if {[eco_switch ECO_REPAIR_HOLD 1]} {

@@ -75,6 +75,82 @@ proc eco_clock_slew {} {
   return $resized
 }
 
+# Upsize the drivers of slow data pins, a size a pass, without new nets
+# A buffer that repair_design inserts in a round has no parasitics in the
+# SPEF the round reads, so the round times its net as a bare pin load. On
+# run 020's top, repair_design put 26 buffers into 32 nets that way, and the
+# routed layout then read one of them at 548 ps of slew where the round had
+# read it under the limit (run 022). Upsizing a driver keeps every net as it
+# is, so the SPEF stays valid for the nets the round judges.
+proc eco_size_family {ref} {
+  if {![regexp {^(.+)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $ref -> base strength fast suffix]} {
+    return {}
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {[regexp "^[string map {+ \\+} $base]x(\[0-9\]+)(f?)_$suffix\$" $name -> size flag]} {
+        lappend sizes [list $name [expr {$size + ($flag eq "f" ? 0.5 : 0.0)}]]
+      }
+    }
+  }
+  return [lmap entry [lsort -real -index 1 -unique $sizes] {lindex $entry 0}]
+}
+proc eco_slew_upsize {limit margin} {
+  set threshold [expr {$limit * (1.0 - $margin / 100.0)}]
+  set resized 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set drivers [dict create]
+    foreach pin [get_pins -hierarchical *] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew] || $slew <= $threshold} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] == 1 && ![get_property $driver is_clock]} {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+      set cell [get_cells $name]
+      set ref [get_property $cell ref_name]
+      set family [eco_size_family $ref]
+      set index [lsearch -exact $family $ref]
+      set next ""
+      foreach candidate [lrange $family [expr {$index + 1}] end] {
+        if {![string match {*xp*} $candidate] && ![string match {*x1p*} $candidate]} {
+          set next $candidate
+          break
+        }
+      }
+      if {$index < 0 || $next eq ""} {
+        puts "ECO slew: $name ($ref) has no larger size"
+        continue
+      }
+      replace_cell $cell $next
+      incr changed
+    }
+    puts "ECO slew: pass $pass, [dict size $drivers] drivers over [format %.0f $threshold] ps, $changed upsized"
+    incr resized $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $resized
+}
+
 # Delay the data ahead of each hold miss, a buffer a pass
 # A buffer goes ahead of an endpoint only while its worst setup slack stays
 # above the reserve plus the slow-corner delay that the buffers added so far
