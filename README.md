@@ -49,7 +49,7 @@ its commit. The ECO revision is kept apart as a patch in eco/ and does not touch
 | Partition utilization | 56%, at most 9,921 um2 die | 55.2% routed, 113.4 by 87.48 um die (9,920 um2), core 112.32 by 86.4 um (9,704 um2) | 013, 020 |
 | Top outline | at most 70,354 um2 die | 252.2 by 278.96 um die (70,354 um2), core 251.10 by 277.83 um (69,763 um2), 68.7% of the core routed | 020 |
 | SLVT share | at most 35% | 10.7% partition (routed) | 013 |
-| Scan chains | at most 480 flops, balanced | 52 chains of 461 to 465 flops (24,100 flops), all flushed: SCAN SHIFT PASS | 015, 016, 018, 020, `make scan-shift` |
+| Scan chains | at most 500 flops a chain, balanced | 52 chains of 461 to 465 flops (24,100 flops), all flushed: SCAN SHIFT PASS | 015, 016, 018, 020, `make scan-shift` |
 | Coverage, mutants | 90%; 85% and 70% | pass at both levels | 013, 018, 020 |
 | Channel between partitions | at most 10 um | 5.412 um | `make check-targets` |
 
