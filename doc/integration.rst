@@ -7,9 +7,10 @@ own clock, reset, PE-cluster ports and memory port, and the slices share
 nothing. Inside it sit four copies of the hardened partition ``mshr_bank``,
 which you never place yourself, since the slice's layout already holds them.
 
-The slice is not signed off. The base revision is routed and streamed, and the
-misses that stand are listed at the end of these notes. The ECO revision is not
-built yet.
+The base revision is signed off: both levels give SIGNOFF PASS, the top in run
+022 on the layout of its closure round and the partition in run 020, and the
+project's own checks pass on them. The ECO revision is built and routed but not
+signed off; its misses are listed at the end of these notes.
 
 Outline and pins
 ----------------
@@ -73,9 +74,9 @@ Figure                                 Value                    Run
 ====================================== ======================== =========
 Partition insertion delay at SS, mean  288.9 ps (planned 250)   018
 Partition insertion delay, median      271.7 ps SS, 160.1 ps FF 013
-Top clock latency at SS, mean          453 ps                   020
-Top clock skew                         60.9 ps                  020
-Port register skew                     39.9 ps (limit 55.6)     020
+Top clock latency at SS, mean          453.7 ps                 022
+Top clock skew                         60.9 ps                  022
+Port register skew                     40.2 ps (limit 55.6)     022
 ====================================== ======================== =========
 
 The medians are the figures that the partition's views record. Run 018

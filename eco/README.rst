@@ -79,6 +79,39 @@ in the qualifiers that settle before the compare). In the sequencer it is two
 5-bit comparators, two 4-bit incrementers on the slot counts, and the
 multiplexers of the reissue. No flop is added, so the ECO adds no scan cell.
 
+On the layout
+-------------
+
+The count that the requirements limit is the one in the routed partition,
+which sign-off's ``frozen`` check takes against the base's final database
+(``signoff/mshr_bank_eco.toml``). ``make layout-bank-eco`` builds the ECO
+partition from the routed base in two rounds of the routed ECO round
+(``flow/common/eco_route.tcl``): round 1 applies the edit of ``make
+eco-edit`` (written by ``edit.py`` from the ECO netlist and the routed
+netlist, and proven by ``make eco-edit-check``) with every base cell locked,
+and routes every net again; round 2 repairs slew, setup and hold and routes
+the nets it changed. Run 023 gave:
+
+=================== ========= ========= =========================================
+Figure              Round 1   Final     Limit
+=================== ========= ========= =========================================
+``cells_added``     233       301       with ``cells_moved``, at most 250
+``cells_moved``     0         41
+``cells_resized``   0         281
+``cells_removed``   47        47
+``nets_rerouted``             13,025    (round 1 routes every net)
+Setup at SS         -1,307 ps -233.7 ps 0
+=================== ========= ========= =========================================
+
+The edit copies the ECO netlist's cones as synthesized, before the
+buffering that the flow does in placement, so one of its inverters drove 102
+loads. In the synthesized netlist ``retiring_onehot`` depends on
+``retire_entry[1]``, which the sequencer computes from its ready queue in the
+same cycle, so the edit's cells sit after 978 ps of base logic on the way
+into the lookup's hold registers. The ECO revision is therefore not signed
+off. The next step is in ``rtl.patch``: register the retiring entry, which
+the requirements' two ECO flops allow, and generate the edit again.
+
 Running
 -------
 

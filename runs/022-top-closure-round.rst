@@ -79,3 +79,52 @@ Try 3 (commit a7e2099)
    ECO: 16 hold buffers added
    ECO: 84 cells new, removed, resized, moved or reconnected
    ECO: every signal net is routed again, 46650 wires removed
+   [INFO DRT-0199]   Number of violations = 20161.   (then 4002, 2991, 105, 8, 1, 1, 0)
+   Elapsed time: 1:09:12[h:]min:sec. ... Peak memory: 30121924KB.
+
+The four drivers left over 288 ps are BUFx24 input buffers whose slow pins
+lie at the far end of a long net; they were under the 320 ps limit. The
+result has no dont-use cell. Its sign-off (``signoff run
+signoff/purchasel_mshr.toml -j 8 --record``, with the top's two rows taken
+out of signoff/pending)::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        4 of 4 items passed
+   SIGNOFF PASS purchasel_mshr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================ ==================== ====================
+Figure                           Run 020              Run 022 (closure)
+================================ ==================== ====================
+Setup at SS, func                -21.7 ps (scan out)  +19.9 ps
+Hold, worst corner               +5.1 ps (SS)         +3.5 ps (FF), +4.6 ps (SS)
+Slew pins over 320 ps at SS      12 (worst 342.4)     0 (worst 317.1)
+Clock latency, skew, port skew   453 / 60.9 / 39.9 ps 453.7 / 60.9 / 40.2 ps
+Clock-pin slew at TT             57.96 ps             58.94 ps
+Power at TT                      183.05 mW            183.06 mW
+IR drop                          1.42%                1.42%
+Placed cells                     44,553               44,569
+Wire                             697.7 mm             697.6 mm
+================================ ==================== ====================
+
+The worst setup path is now a clock-gate enable inside the top
+(``g_request[3].u_stage.blocked_q[13]`` to ``g_port[14].u_buffer.u_entry0_gate``),
+and the worst hold path is a fill data register at FF
+(``u_fill.east_data[204]`` to ``u_fill.g_bank[3].bank_data[204]``). The own
+checks on this layout: RESET XCHECK PASS (RTL, netlist, layout), SCAN SHIFT
+PASS (52 chains of 461 to 465 flops), FLAT TIMING PASS (func setup +2.3 ps
+at SS, hold +3.5 ps at FF; shift hold +7.0 ps at FF); run 020's flat miss
+of -5.0 ps on port 14's input registers is gone, since the round repaired
+setup to a 20 ps margin on sign-off's extraction. The margin in
+flat timing is thin. Its worst func setup path is a PE input register,
+``g_port[1].u_buffer.entry0[53]`` at +2.3 ps, which sign-off reads at +19.9
+ps or better. A likely cause, found by reading the scripts and not tested by
+a run: the port budgets count from the mean clock arrival at the registers
+(``at_mean_arrival`` of the constraints). In sign-off the top's registers
+are its own 7,380; flat, the 16,720 partition registers join them, which
+arrive later (a trunk of about 218 ps and a partition insertion of 288.9 ps
+mean, against the top registers' 454 ps at SS, as ``make check-targets``
+reports them), so the reference pin and every input's arrival move later.

@@ -68,3 +68,47 @@ list set::
    ECO repaired: setup endpoints missing at slow: 226, hold: 0
    ECO: 5 hold buffers added
    ECO: 969 nets to route
+   [INFO DRT-0199]   Number of violations = 2355.   (then 425, 375, 3, 0)
+   ECO: 2755 s
+
+The incremental route of the 969 nets ended clean, with no DRT-1231 stop.
+
+Sign-off
+--------
+
+``signoff run signoff/mshr_bank_eco.toml -j 3 --record`` on round 2's
+layout::
+
+   FAIL  frozen       6 of 7 items passed
+         fail placement: 41 changes: _22647_ (was 24.516 61.29 MX, is 24.516 60.75 MX), ...
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.23373 ns (at least 0), u_sequencer.u_ready.read_pointer_q[0]$_SDFFE_PN0P_/QN
+              to u_lookup.hold_tag_q[52]$_DFF_P_/D; 240 of 8777 endpoints miss, by 47.39 ns in all
+   FAIL  goals        1 of 2 items passed
+         fail eco_cells_added_or_moved: 342 (at most 250)
+   SIGNOFF FAIL mshr_bank-eco (not signed off): 26 passed; failed: frozen, slack, goals
+
+DRC, LVS, routing, electrical, hold (+5.4 ps), clocks, IR drop, equivalence
+with the synthesized ECO RTL, the bench (its twelve runs with ``+eco``),
+gatesim (the same twelve runs on the synthesized and the final netlist),
+coverage and mutants pass. Sign-off runs the extra ``late_merge`` bench for
+coverage and mutants only; ``late_merge`` on the ECO netlist was not run. The figures:
+``cells_added`` 301, ``cells_removed`` 47, ``cells_resized`` 281,
+``cells_moved`` 41, ``nets_rerouted`` 13,025 (round 1 routed every net), power
+19.34 mW.
+
+The worst path shows why the repair could not close it. The base logic from
+the sequencer's ready queue reaches ``_24724_`` (the retire entry's
+reduction) at 978 ps, and the edit's cells come after it (``eco_cell_43``,
+``eco_cell_81``, ``eco_cell_95``, 1,016 to 1,125 ps) on their way into the
+lookup's hold registers, with 142 ps of setup and clock left. The ECO's
+``retiring_onehot`` is meant to come from registers (eco/README.rst); in the
+synthesized netlist it depends on ``retire_entry[1]``, which the sequencer
+computes from its ready queue in the same cycle. The moved cells are base
+cells whose size the repair changed; the round locks only cells that keep
+their master.
+
+Left open (signoff/pending): slack, frozen and goals of ``mshr_bank-eco``.
+The next step is in the ECO's RTL patch, not the layout: register the
+retiring entry (the requirements allow the ECO two flops), so that nothing
+computed in the cycle feeds the qualifiers.

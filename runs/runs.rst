@@ -207,3 +207,21 @@ in this folder under its number.
      - n/a
      - n/a
      - 233 cells added, 47 removed
+   * - 022
+     - purchasel_mshr, closure round on run 020's top: repairs by sizing, every net routed again
+     - routed, GDS, sign-off whole: SIGNOFF PASS, 29 checks; own checks pass
+     - +19.9
+     - 0
+     - +4.6 (SS), +3.5 (FF)
+     - 0
+     - DRC and LVS pass, 0 router violations; IR 1.42%
+     - 68.7% of 69,763 um2 core
+   * - 023
+     - mshr_bank, ECO revision: the edit with every net routed again, then a repair round
+     - routed, GDS, sign-off whole: SIGNOFF FAIL (26 pass; frozen, slack, goals fail)
+     - -233.7
+     - -47,390 (240 endpoints)
+     - +5.4
+     - 0
+     - DRC and LVS pass, 0 router violations
+     - 301 cells added, 41 moved, 281 resized, 47 removed

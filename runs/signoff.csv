@@ -15,19 +15,38 @@ mshr_bank,setup_slack_ns,0.013358
 mshr_bank,synth_cells,21530
 mshr_bank,timed_endpoints,17886
 mshr_bank,wire_length_um,162398
+mshr_bank-eco,bench_cycles,1198
+mshr_bank-eco,bench_fill_lines_per_cycle,0.5
+mshr_bank-eco,bench_fill_words_per_cycle,8
+mshr_bank-eco,bench_requests_per_cycle,4
+mshr_bank-eco,cell_area_um2,3507.58
+mshr_bank-eco,core_area_um2,9704.45
+mshr_bank-eco,die_area_um2,9920.23
+mshr_bank-eco,eco_cells_added_or_moved,342
+mshr_bank-eco,eco_cells_removed,47
+mshr_bank-eco,eco_cells_resized,281
+mshr_bank-eco,excepted_endpoints,0
+mshr_bank-eco,exceptions,2
+mshr_bank-eco,hold_slack_ns,0.005365
+mshr_bank-eco,period_ns,1.111
+mshr_bank-eco,power_mw,19.3372
+mshr_bank-eco,setup_slack_ns,-0.23373
+mshr_bank-eco,synth_cells,21322
+mshr_bank-eco,timed_endpoints,17886
+mshr_bank-eco,wire_length_um,166685
 purchasel_mshr,bench_cycles,1198
 purchasel_mshr,bench_fill_lines_per_cycle,0.5
 purchasel_mshr,bench_fill_words_per_cycle,8
 purchasel_mshr,bench_requests_per_cycle,4
-purchasel_mshr,cell_area_um2,6431.12
+purchasel_mshr,cell_area_um2,6433.66
 purchasel_mshr,core_area_um2,69763.1
 purchasel_mshr,die_area_um2,70353.7
 purchasel_mshr,excepted_endpoints,0
 purchasel_mshr,exceptions,2
-purchasel_mshr,hold_slack_ns,0.005058
+purchasel_mshr,hold_slack_ns,0.003484
 purchasel_mshr,period_ns,1.111
-purchasel_mshr,power_mw,183.052
-purchasel_mshr,setup_slack_ns,-0.021719
+purchasel_mshr,power_mw,183.056
+purchasel_mshr,setup_slack_ns,0.019872
 purchasel_mshr,synth_cells,32372
 purchasel_mshr,timed_endpoints,35918
-purchasel_mshr,wire_length_um,697675
+purchasel_mshr,wire_length_um,697634

@@ -7,16 +7,17 @@ read per line to memory and returns each requested 32-bit word to its port when 
 `purchasel_mshr` holds four copies of the hardened partition `mshr_bank`, 16 response buffers and the
 crossbars between them.
 
-![The top of run 020, placed (left) and routed (right)](runs/020-top-clock-trunk.png)
+![The top of run 022, placed (left) and routed (right)](runs/022-top-closure.png)
 
-**Status: not signed off.** The partition `mshr_bank` passes its whole sign-off: SIGNOFF PASS, 29
-checks with its die-area goal, on the layout of run 013, which runs 018 and 020 reused unchanged. The
-top `purchasel_mshr` was built again in run 020 (commit 4965f7c) with a shorter clock tree and repair
-after its hold buffers. Its sign-off with `--record` gives SIGNOFF OPEN, 27 passed, among them DRC, LVS,
-routing, IR drop, clocks, levels, goals, gatesim, equivalence, bench, coverage and mutants, and it meets
-setup and hold on every register path. Two items stay open there (signoff/pending): one scan output path at -21.7 ps in
-func, and 12 slew pins at SS (2 at TT). A routed ECO round on the top to close them stopped in its
-router (run 020). Figures name their run; runs/runs.rst has them all.
+**Status: the base revision is signed off; the ECO revision is not.** The partition `mshr_bank` gives
+SIGNOFF PASS with 29 checks on the layout of run 013 (signed off again in run 020, commit 4965f7c). The top
+`purchasel_mshr` gives SIGNOFF PASS with 29 checks on the layout of its closure round (run 022, commit
+a7e2099), which reads that partition sign-off. The own checks pass on the same layouts: RESET XCHECK,
+SCAN SHIFT, FLAT TIMING and CHECK TARGETS. These runs were made in a clone with the build of run 020
+carried over; `make signoff` from a clean checkout was last run end to end in run 018. The ECO
+revision's partition is routed clean but misses setup by 233.7 ps and its size and placement goals, so
+its sign-off fails (run 023), and the ECO top, the base top around it, cannot pass its levels check
+(run 024). Release 1.0 is not made. Figures name their run; runs/runs.rst has them all.
 
 ## RTL freeze
 
@@ -30,28 +31,30 @@ its commit. The ECO revision is kept apart as a patch in eco/ and does not touch
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, partition | 1.111 ns at SS 0.63 V, OCV 5% | setup +13.4 ps, hold +5.6 ps (sign-off, routed, all corners and modes) | 013, 020 |
-| Clock, top | 1.111 ns at SS 0.63 V, OCV 5% | every register path meets: setup +5.3 ps, hold +5.1 ps SS, +6.1 ps FF; output setup -21.7 ps on one scan output path in func, open (sign-off, routed). Run 018: setup -39.1, hold -2.4 ps FF | 020 |
-| Port register skew, top | within 5% of the period (55.6 ps) of the mean | 39.9 ps, pass (50.6 ps in run 018) | 020 |
-| Clock skew and latency, top | | 60.9 ps skew, 453 ps mean latency at SS (run 018: 97.1 and 719) | 020 |
-| Clock-pin slew, top | 60 ps at TT | 57.96 ps, pass (61.2 ps in run 018) | 020 |
-| Top routing | no overflow, no router violations | 0 overflow, 0 violations, DRC and LVS pass | 020 |
+| Clock, top | 1.111 ns at SS 0.63 V, OCV 5% | setup +19.9 ps, hold +4.6 ps SS, +3.5 ps FF, every path and mode (sign-off, routed); flat across both levels setup +2.3 ps, hold +3.5 ps (FLAT TIMING PASS). Run 020: output setup -21.7 ps | 022 |
+| Port register skew, top | within 5% of the period (55.6 ps) of the mean | 40.2 ps, pass (50.6 ps in run 018) | 022 |
+| Clock skew and latency, top | | 60.9 ps skew, 453.7 ps mean latency at SS (run 018: 97.1 and 719) | 022 |
+| Clock-pin slew, top | 60 ps at TT | 58.94 ps, pass (61.2 ps in run 018) | 022 |
+| Top routing | no overflow, no router violations | 0 violations, DRC and LVS pass (closure round, every net routed again) | 022 |
 | Partition routing | as above | 0 violations, DRC and LVS pass | 013 |
-| Static IR drop | 1% partition, 2% top | 0.87% partition; top 1.42% | 013, 020 |
-| Slew and capacitance | Liberty limits | partition pass; top 12 pins over 320 ps at SS (worst 342.4 ps), 2 at TT (322.0 ps), open | 013, 020 |
+| Static IR drop | 1% partition, 2% top, 3% in all | 0.86% partition; top 1.42%; 2.28% from the bumps to the partition's cells | 020, 022 |
+| Slew and capacitance | Liberty limits | pass at both levels; worst top slew 317.1 ps at SS (limit 320; run 020 had 12 pins over) | 020, 022 |
 | Requests per cycle | 4 | 4 (`bench_requests_per_cycle`) | sign-off bench, both levels |
 | Fill lines per cycle | 0.5 | 0.5 | sign-off bench |
 | Fill words per cycle | 8 | 8 | sign-off bench |
 | Miss latency | at most 6 cycles | 5 edges from acceptance to `mem_req` | bench run `latency` |
 | Trace match | restructured = base, cycle for cycle | all 12 runs identical | `make trace-match` |
 | Partition cells | about 21,000 | 21,530 at synthesis (4,180 flops), 23,675 routed, 2 SRAMs | 013 |
-| Top cells | about 18,000 | 32,372 at synthesis (7,316 flops), 16 SRAMs, 44,553 placed | 020 |
-| Power | from the sustained workload | 183.05 mW at TT with the four partitions, each 19.3 mW of it | 020 |
+| Top cells | about 18,000 | 32,372 at synthesis (7,316 flops), 16 SRAMs, 44,569 placed; 108,987 logic cells at both levels | 022 |
+| Power | from the sustained workload | 183.06 mW at TT with the four partitions, each 19.3 mW of it | 022 |
 | Partition utilization | 56%, at most 9,921 um2 die | 55.2% routed, 113.4 by 87.48 um die (9,920 um2), core 112.32 by 86.4 um (9,704 um2) | 013, 020 |
-| Top outline | at most 70,354 um2 die | 252.2 by 278.96 um die (70,354 um2), core 251.10 by 277.83 um (69,763 um2), 68.7% of the core routed | 020 |
-| SLVT share | at most 35% | 10.7% partition (routed) | 013 |
-| Scan chains | at most 500 flops a chain, balanced | 52 chains of 461 to 465 flops (24,100 flops), all flushed: SCAN SHIFT PASS | 015, 016, 018, 020, `make scan-shift` |
-| Coverage, mutants | 90%; 85% and 70% | pass at both levels | 013, 018, 020 |
-| Channel between partitions | at most 10 um | 5.412 um | `make check-targets` |
+| Top outline | at most 70,354 um2 die | 252.2 by 278.96 um die (70,354 um2), core 251.10 by 277.83 um (69,763 um2), 68.7% of the core routed | 022 |
+| SLVT share | at most 35% | 10.7% partition, 9.8% top, 10.4% of the chip (routed) | 013, 022 |
+| Scan chains | at most 500 flops a chain, balanced | 52 chains of 461 to 465 flops (24,100 flops), all flushed: SCAN SHIFT PASS | 022, `make scan-shift` |
+| Coverage, mutants | 90%; 85% and 70% | pass at both levels | 020, 022 |
+| Channel between partitions | at most 10 um | 5.4 um | 022, `make check-targets` |
+| ECO revision, partition | SIGNOFF PASS, at most 250 cells added or moved | routed, 0 violations; setup -233.7 ps, 301 cells added, 41 moved, 281 resized, 47 removed: SIGNOFF FAIL | 023 |
+| ECO revision, top | SIGNOFF PASS | the base top around the ECO partition: see the open items | 024 |
 
 `ENTRIES` is 32. The partition comes within 3% of its planned 21,000 cells at 32 entries. The top is about 80%
 above its 18,000-cell estimate, mostly in the 16 port buffers (1,712 flops) and the four drain skids (1,700
@@ -59,31 +62,34 @@ flops), which the specification sizes by their credit loops.
 
 ## Open
 
-- The top's two open items of run 020 (signoff/pending): output setup -21.7 ps at SS in func on the
-  path from `u_bank2/scan_out[7]` to `scan_out[25]`, a wire from the south-west partition to the east
-  edge that the global route read above 0 ps; and 12 slew pins at SS up to 342.4 ps (2 at TT, 322.0 ps).
-  The routed ECO round meant to close them (`make layout-top-closed`) repaired both on its timing, but its
-  router stopped four times on pins without access points (DRT-1231), three of them response RAM inputs
-  among the hold buffers, each on a net the round had not touched (run 020). It is outside `make signoff`.
-- Own checks on run 020: RESET XCHECK PASS (RTL, netlist, layout), SCAN SHIFT PASS (52 chains of 461
-  to 465 flops) and CHECK TARGETS PASS (SLVT 10.4% of the chip, channels 5.4 um, partition insertion
-  288.9 ps, skew across the partition pins at most +52.7 ps against 55.6, IR 2.28% in all). FLAT TIMING FAIL: func setup -5.0 ps at SS on two PE input registers of port 14
-  (`g_port[14].u_buffer.entry0[53]`, TNS -7.6 ps), where sign-off with the partition views reads every
-  register path met; func hold +6.0 ps at FF and every shift check pass (run 018: setup -40.8, hold
-  -1.5 ps). Why flat timing reads that input path 10 ps worse than sign-off was not found.
-- The partition's build folder of runs 018 and 020 is run 013's, carried over with its scripts
-  unchanged; `make signoff` from a clean checkout was last run end to end in run 018.
-- The ECO revision: the functional edit on the routed partition is proven equivalent to the synthesized
-  ECO RTL (ABC cec over 9,039 cut points) and adds 233 cells, removes 47 (run 021). Its routed round,
-  its sign-off (`signoff/mshr_bank_eco.toml`), the top's ECO revision, the hand-off of both revisions
-  and release 1.0 are not done. The edit's generator converges in one round from its committed
-  counterexamples (`eco/counterexamples.json`); from none it had not converged after seven rounds.
-- The routed ECO round (run 019) routes the partition clean with no edit and with 113 hold buffers. Its
-  first three router passes report about 240 spacing violations at clock wires that the round did not
-  touch, which the fourth clears; why the router flags them when it reads them back was not found. A
-  pin without an access point (DRT-1231) on a net the round did not touch restarts the router.
-- `duplicates` lists three pairs in new code: two inside `eco/edit.py` and `eco/netlist.py`, and the
-  bank and top sessions of `mk/handoff.mk`.
+- The ECO revision (signoff/pending). Its partition (run 023) is the edit of run 021 on the routed base,
+  with every net routed again, and a repair round: routed with 0 violations, DRC, LVS, equivalence with
+  the synthesized ECO RTL, the bench, gatesim, coverage and mutants pass, but setup misses by 233.7 ps at
+  SS on 240 endpoints, the repair moved 41 base cells, and 301 cells added plus 41 moved exceed the 250
+  that the requirements allow. The edit's cells follow the sequencer's same-cycle retire entry (978 ps of
+  base logic) into the lookup's hold registers; the next step is in the ECO's RTL patch (register the
+  retiring entry), not in the layout. The ECO top (run 024) is the base top's closed layout around the
+  ECO partition's GDS and views, which keep the base's pins and abstract; ECO_TOP_RESULT.
+- Release 1.0 is not made, since the ECO revision does not pass. `signoff run --release` was not run.
+- `late_merge`, the ECO's own bench run, runs on the ECO RTL (`make eco-test`) and in sign-off's
+  coverage and mutants as an extra bench; it was not run on the ECO netlist. The throughput figures of
+  the ECO revision come from sign-off's bench on its RTL at both levels.
+- Flat timing passes with little room: its worst func setup path, a PE input register at +2.3 ps, reads
+  +19.9 ps or better in sign-off. A likely cause, from reading the scripts and not tested by a run: the
+  port budgets count from the mean clock arrival at the registers, which flat timing takes over the
+  partitions' registers too, and those arrive about 50 ps after the top's.
+- `make signoff` now builds the closure round and both ECO rounds inside the build; it was last run end
+  to end from a clean checkout in run 018. Runs 022 to 024 ran the same steps by hand in a clone with run
+  020's build, at commits 80ff30a to a7e2099.
+- The partition trunk reaches the partition clock pins 15 ps after its target (run 020), and the skew
+  across the partition pins is up to +52.1 ps against 55.6 (run 022).
+- The router's first passes in an incremental route flag about 240 spacing violations at clock wires
+  that the round did not touch, which later passes clear; in run 021 they did not clear. A route of every
+  net from its guide (`ECO_REROUTE=all`) avoids them and the DRT-1231 stops, at the cost of a full route.
+- The edit's generator converges in one round from its committed counterexamples
+  (`eco/counterexamples.json`); from none it had not converged after seven rounds.
+- `duplicates` lists three pairs in older new code: two inside `eco/edit.py` and `eco/netlist.py`, and
+  the bank and top sessions of `mk/handoff.mk`.
 - Mutant survivors that no port can reach are listed with their reasons in tb/README.rst.
 
 ## Using the repository
@@ -95,7 +101,9 @@ flops), which the specification sizes by their credit loops.
 | `make trace-match` | the bench on the base and the restructured lookup, port traces compared cycle for cycle |
 | `make model` | the Murphi models of the protocol and the lookup pipeline (about 8 minutes, outside CI) |
 | `make place-bank`, `make place-top` | the flow of each level through detailed placement |
-| `make signoff` | every level from a clean checkout to GDS, then sign-off and the own checks (hours) |
+| `make signoff` | both revisions of every level from a clean checkout to GDS (the top's closure round and the ECO rounds included), then sign-off of all four and the own checks (hours) |
+| `make layout-top-closed` | the top's closure round on its routed layout (variant closure, the base top) |
+| `make layout-bank-eco`, `make layout-top-eco` | the ECO revision's partition from the routed base partition in two rounds, and the base top around it |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF per corner and SDC per mode of both levels of one revision (`HANDOFF_REVISION`, base or eco) in build/handoff/REVISION with a manifest, from finished results only |
 | `make eco-round` | a routed ECO round on a level's routed layout into an ORFS variant of its own (`ECO_LEVEL`, `ECO_VARIANT`, `ECO_ROUND_EDIT`) |
 | `make eco-edit-check` | the ECO revision's edit on the routed partition and its equivalence proof; `make eco-edit-fault` must fail |
