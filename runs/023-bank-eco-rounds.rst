@@ -112,3 +112,7 @@ Left open (signoff/pending): slack, frozen and goals of ``mshr_bank-eco``.
 The next step is in the ECO's RTL patch, not the layout: register the
 retiring entry (the requirements allow the ECO two flops), so that nothing
 computed in the cycle feeds the qualifiers.
+
+Round 2's partition, placed (left) and routed (right), is in
+``runs/023-bank-eco.png`` (ORFS's final report pictures, put side by side as
+``make pictures`` does).
