@@ -138,15 +138,16 @@ and ``BUMP_PITCH_Y`` set and the sign-off again. The static drop limit of 3%
 per rail is shared as 1% inside a partition and 2% from the bumps to the
 partition pins and top cells.
 
-============================================ ============================= ============
+============================================ ============================= =============================
 Figure                                       Base revision                 ECO revision
-============================================ ============================= ============
-Power at TT, sustained workload              185.0 mW, of which 19.3 mW in not built
-                                             each partition (run 018)
-Static IR drop, partition (limit 1%)         0.87% (run 013)               not built
-Static IR drop, top (limit 2%)               1.43%, 10.0 mV (run 018)      not built
-IR drop, bumps to partition cells (limit 3%) 2.28% (run 018)               not built
-============================================ ============================= ============
+============================================ ============================= =============================
+Power at TT, sustained workload              183.06 mW, of which 19.3 mW   183.21 mW, of which 19.34 mW
+                                             in each partition (run 022)   in each partition (runs 023,
+                                                                           024)
+Static IR drop, partition (limit 1%)         0.86% (run 020)               0.86% (run 023)
+Static IR drop, top (limit 2%)               1.42% (run 022)               1.42% (run 024)
+IR drop, bumps to partition cells (limit 3%) 2.28% (run 022)               not run
+============================================ ============================= =============================
 
 Hand-off files
 --------------
@@ -157,11 +158,14 @@ default) or ``eco``, whose routed results are the ORFS variants of the same
 names. ``FLOW_WORK`` names the flow's work folder that it reads and
 ``HANDOFF_DIR`` the folder that it writes. The target builds no layout and
 writes nothing into ``FLOW_WORK``, so run ``make signoff`` first. It stops
-with ``HANDOFF FAIL`` while a level's final results are missing, which is the
-case for the ECO revision today. The ECO revision's partition views are read
-from ``mshr_bank/views_eco`` in ``FLOW_WORK`` (``HANDOFF_BANK_VIEWS``). The
-logs go to ``build/handoff/work/REVISION/``. On the base revision of run 018
-the target took 9 minutes on 4 threads, with 2.8 GB peak memory.
+with ``HANDOFF FAIL`` while a level's final results are missing. The base
+revision's top is the closure round's variant (``closure``); the ECO
+revision's partition views are read from ``mshr_bank/views_eco`` in
+``FLOW_WORK`` (``HANDOFF_BANK_VIEWS``). The logs go to
+``build/handoff/work/REVISION/``. In run 022 the target wrote both revisions
+(``HANDOFF PASS``, 22 files each) in about 10 minutes each on 4 threads. The
+ECO revision's files are those of a layout that is not signed off (see the
+misses below).
 
 ===================== =====================================================================
 File                  Contents
@@ -228,24 +232,24 @@ fail on it.
 Misses that stand
 -----------------
 
-These are the misses of the base revision in run 018, with the figures of the
-sign-off's pending list and of the project's own checks. The ECO revision is not built,
-so it has no figures yet.
+The base revision has none: both levels give SIGNOFF PASS (the partition in
+run 020, 29 checks; the top in run 022, 29 checks), and flat timing across
+both levels passes (func setup +2.3 ps at SS, hold +3.5 ps at FF, run 022).
+These are the misses of the ECO revision, from sign-off's pending list
+(runs 023 and 024):
 
 ====================================== ======================================== =========
 Item                                   Figure                                   Limit
 ====================================== ======================================== =========
-Setup at SS, top                       -39.1 ps on 6 endpoints (2 PE input      0
-                                       registers, 4 clock gate enables)
-Output setup at SS, top                -1.0 ps, ``u_bank0`` ``scan_out[0]`` to  0
-                                       ``scan_out[0]``
-Hold at FF, top                        -2.4 ps on 4 scan inputs                 0
-Clock-pin slew at TT, top              61.2 ps on 4 registers of one gated leaf 60 ps
-Slew at SS, top                        17 pins, worst 411.1 ps, on PE input     320 ps
-                                       nets whose far loads gained hold buffers
-Flat timing across both levels         func setup -40.8 ps at SS, hold -1.5 ps  0
-                                       at FF, shift hold -1.3 ps at FF
+Setup at SS, ECO partition             -233.7 ps on 240 endpoints, into the     0
+                                       lookup's hold registers
+Cells added or moved, ECO partition    342 (301 added, 41 moved)                250
+Placement of the base cells            41 moved by the repair round's resizing  0
+ECO top: levels                        the ECO partition's sign-off fails;      PASS
+                                       every other check passes
 ====================================== ======================================== =========
 
-The partition passes its whole sign-off (SIGNOFF PASS, 28 checks, run 018).
-The top passes 26 checks, DRC, LVS, routing and IR drop among them.
+Hold (+5.4 ps), slew, DRC, LVS, IR drop and equivalence with the synthesized
+ECO RTL pass in the ECO partition. The partition's Liberty views model its
+boundary paths only, so the top's timing with the ECO views, which passes,
+does not show the misses inside the partition.

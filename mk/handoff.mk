@@ -40,7 +40,8 @@ HANDOFF_TOP = $(HANDOFF_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/purchasel_mshr/config
   'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS) $(HANDOFF_BANK_VIEWS)/mshr_bank_typical.lib'
 
 HANDOFF_MANIFEST = python3 $(CURDIR)/scripts/handoff_manifest.py --revision $(HANDOFF_REVISION) \
-  --flow-work $(FLOW_WORK) --bank-views $(HANDOFF_BANK_VIEWS) $(HANDOFF_OUT)
+  --flow-work $(FLOW_WORK) --bank-views $(HANDOFF_BANK_VIEWS) \
+  --top-variant $(HANDOFF_TOP_VARIANT_$(HANDOFF_REVISION)) $(HANDOFF_OUT)
 
 .PHONY: handoff handoff-inputs handoff-bank handoff-top handoff-manifest handoff-case
 

@@ -225,3 +225,12 @@ in this folder under its number.
      - 0
      - DRC and LVS pass, 0 router violations
      - 301 cells added, 41 moved, 281 resized, 47 removed
+   * - 024
+     - purchasel_mshr, ECO revision: the closed base top around the ECO partition
+     - GDS, sign-off whole: SIGNOFF FAIL (29 pass; levels fails on the ECO partition)
+     - +19.9
+     - 0
+     - +3.5 (FF)
+     - 0
+     - DRC and LVS pass
+     - 0 cells added, moved or resized at the top

@@ -50,3 +50,19 @@ purchasel_mshr,setup_slack_ns,0.019872
 purchasel_mshr,synth_cells,32372
 purchasel_mshr,timed_endpoints,35918
 purchasel_mshr,wire_length_um,697634
+purchasel_mshr-eco,bench_cycles,1198
+purchasel_mshr-eco,bench_fill_lines_per_cycle,0.5
+purchasel_mshr-eco,bench_fill_words_per_cycle,8
+purchasel_mshr-eco,bench_requests_per_cycle,4
+purchasel_mshr-eco,cell_area_um2,6433.66
+purchasel_mshr-eco,core_area_um2,69763.1
+purchasel_mshr-eco,die_area_um2,70353.7
+purchasel_mshr-eco,excepted_endpoints,0
+purchasel_mshr-eco,exceptions,2
+purchasel_mshr-eco,hold_slack_ns,0.003484
+purchasel_mshr-eco,period_ns,1.111
+purchasel_mshr-eco,power_mw,183.215
+purchasel_mshr-eco,setup_slack_ns,0.019872
+purchasel_mshr-eco,synth_cells,32372
+purchasel_mshr-eco,timed_endpoints,35918
+purchasel_mshr-eco,wire_length_um,697634

@@ -62,6 +62,7 @@ def main():
     parser.add_argument("--revision", required=True, choices=["base", "eco"])
     parser.add_argument("--flow-work", required=True, type=Path)
     parser.add_argument("--bank-views", required=True, type=Path)
+    parser.add_argument("--top-variant", help="ORFS variant of the top's final layout (default: the revision)")
     parser.add_argument("folder", type=Path)
     arguments = parser.parse_args()
     revision = arguments.revision
@@ -78,15 +79,17 @@ def main():
     files = []
     named = set()
     for level in LEVELS:
-        results = arguments.flow_work / "results/asap7" / level / revision
+        # The base top's final layout is its closure round's variant
+        variant = arguments.top_variant if level == "purchasel_mshr" and arguments.top_variant else revision
+        results = arguments.flow_work / "results/asap7" / level / variant
         database = results / "6_final.odb"
         if not database.is_file():
             failures.append(f"{level}: no final database {database}")
             continue
         database_sha256 = sha256(database)
-        runs.append({"level": level, "variant": revision, "database": str(database),
+        runs.append({"level": level, "variant": variant, "database": str(database),
                      "database_sha256": database_sha256})
-        print(f"handoff: {level} from variant {revision}, 6_final.odb {database_sha256[:12]}")
+        print(f"handoff: {level} from variant {variant}, 6_final.odb {database_sha256[:12]}")
         for name, view, case, source in views(level, results, arguments.bank_views):
             path = folder / level / name
             named.add(path)
@@ -103,7 +106,7 @@ def main():
                 row["corner"] = case
             if view == "sdc":
                 row["mode"] = case
-            row.update({"source": source, "commit": commit, "tree_clean": clean, "variant": revision,
+            row.update({"source": source, "commit": commit, "tree_clean": clean, "variant": variant,
                         "database_sha256": database_sha256, "bytes": size, "sha256": digest})
             files.append(row)
             print(f"  {name:<28} {size:>12,} bytes  {digest[:12]}")

@@ -54,7 +54,7 @@ its commit. The ECO revision is kept apart as a patch in eco/ and does not touch
 | Coverage, mutants | 90%; 85% and 70% | pass at both levels | 020, 022 |
 | Channel between partitions | at most 10 um | 5.4 um | 022, `make check-targets` |
 | ECO revision, partition | SIGNOFF PASS, at most 250 cells added or moved | routed, 0 violations; setup -233.7 ps, 301 cells added, 41 moved, 281 resized, 47 removed: SIGNOFF FAIL | 023 |
-| ECO revision, top | SIGNOFF PASS | the base top around the ECO partition: see the open items | 024 |
+| ECO revision, top | SIGNOFF PASS | the base top around the ECO partition, 0 cells changed: 29 pass, `levels` fails on the partition: SIGNOFF FAIL | 024 |
 
 `ENTRIES` is 32. The partition comes within 3% of its planned 21,000 cells at 32 entries. The top is about 80%
 above its 18,000-cell estimate, mostly in the 16 port buffers (1,712 flops) and the four drain skids (1,700
@@ -69,7 +69,8 @@ flops), which the specification sizes by their credit loops.
   that the requirements allow. The edit's cells follow the sequencer's same-cycle retire entry (978 ps of
   base logic) into the lookup's hold registers; the next step is in the ECO's RTL patch (register the
   retiring entry), not in the layout. The ECO top (run 024) is the base top's closed layout around the
-  ECO partition's GDS and views, which keep the base's pins and abstract; ECO_TOP_RESULT.
+  ECO partition's GDS and views, which keep the base's pins and abstract: 29 checks pass, 0 cells change at
+  the top, and only `levels` fails, on the ECO partition's own sign-off.
 - Release 1.0 is not made, since the ECO revision does not pass. `signoff run --release` was not run.
 - `late_merge`, the ECO's own bench run, runs on the ECO RTL (`make eco-test`) and in sign-off's
   coverage and mutants as an extra bench; it was not run on the ECO netlist. The throughput figures of
