@@ -128,3 +128,17 @@ are its own 7,380; flat, the 16,720 partition registers join them, which
 arrive later (a trunk of about 218 ps and a partition insertion of 288.9 ps
 mean, against the top registers' 454 ps at SS, as ``make check-targets``
 reports them), so the reference pin and every input's arrival move later.
+
+Release bars and hand-off
+-------------------------
+
+In the same clone, ``signoff run signoff/mshr_bank.toml -j 4 --release``
+gave ``SIGNOFF PASS mshr_bank: 29 passed`` and ``signoff run
+signoff/purchasel_mshr.toml -j 8 --release`` gave ``SIGNOFF PASS
+purchasel_mshr: 30 passed`` (the record of this run's figures compared). ``make
+handoff`` wrote the base revision from the partition's ``base`` and the top's
+``closure`` variant (``HANDOFF PASS: revision base, 22 files``); its manifest
+first named the top's ``base`` variant, which ``scripts/handoff_manifest.py``
+now takes from ``HANDOFF_TOP_VARIANT_base``, and was written again at commit
+1a7d050 with a clean tree. ``make handoff-case`` still fails the manifest on
+an empty SPEF.

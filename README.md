@@ -60,6 +60,16 @@ its commit. The ECO revision is kept apart as a patch in eco/ and does not touch
 above its 18,000-cell estimate, mostly in the 16 port buffers (1,712 flops) and the four drain skids (1,700
 flops), which the specification sizes by their credit loops.
 
+## Release
+
+Release 1.0 is not made: it needs both revisions to pass, and the ECO revision does not (see Open). The
+base revision passes the release bars. In run 022 (commit a7e2099, in a clone with run 020's build):
+`signoff run signoff/mshr_bank.toml --release` gives SIGNOFF PASS (29 checks) and
+`signoff run signoff/purchasel_mshr.toml --release` gives SIGNOFF PASS (30 checks, the record among
+them), the own checks pass, and `make handoff` writes both revisions' 22 files each, with manifests
+written again at commit 1a7d050 on a clean tree (HANDOFF PASS). The ECO revision's hand-off files are
+those of a layout that is not signed off.
+
 ## Open
 
 - The ECO revision (signoff/pending). Its partition (run 023) is the edit of run 021 on the routed base,
