@@ -81,7 +81,8 @@ those of a layout that is not signed off.
   retiring entry), not in the layout. The ECO top (run 024) is the base top's closed layout around the
   ECO partition's GDS and views, which keep the base's pins and abstract: 29 checks pass, 0 cells change at
   the top, and only `levels` fails, on the ECO partition's own sign-off.
-- Release 1.0 is not made, since the ECO revision does not pass. `signoff run --release` was not run.
+- Release 1.0 is not made, since the ECO revision does not pass. `signoff run --release` passes for the
+  base revision at both levels (run 022); it was not run on the ECO revision, whose sign-off fails.
 - `late_merge`, the ECO's own bench run, runs on the ECO RTL (`make eco-test`) and in sign-off's
   coverage and mutants as an extra bench; it was not run on the ECO netlist. The throughput figures of
   the ECO revision come from sign-off's bench on its RTL at both levels.
