@@ -121,24 +121,16 @@ of -5.0 ps on port 14's input registers is gone, since the round repaired
 setup to a 20 ps margin on sign-off's extraction. The margin in
 flat timing is thin. Its worst func setup path is a PE input register,
 ``g_port[1].u_buffer.entry0[53]`` at +2.3 ps, which sign-off reads at +19.9
-ps or better. A likely cause, found by reading the scripts and not tested by
-a run: the port budgets count from the mean clock arrival at the registers
-(``at_mean_arrival`` of the constraints). In sign-off the top's registers
-are its own 7,380; flat, the 16,720 partition registers join them, which
-arrive later (a trunk of about 218 ps and a partition insertion of 288.9 ps
-mean, against the top registers' 454 ps at SS, as ``make check-targets``
-reports them), so the reference pin and every input's arrival move later.
+ps or better. The cause, seen in a probe run of the flat
+session (a copy of ``scripts/flat_timing.tcl`` that printed the reference pin
+and this path, not committed): the port budgets count from the register
+nearest the mean clock arrival (``at_mean_arrival`` in the constraints). In
+sign-off the top's registers are its own 7,380, and the reference is
+``g_drain[2].u_skid.g_slot[1].row[51]`` at 489.0 ps at SS; flat, the 16,720
+partition registers join them, and the reference is
+``u_bank3/u_sequencer.g_slot[0].g_half[1].half_q[68]`` at 510.0 ps, so every
+input arrives 21 ps later::
 
-Release bars and hand-off
--------------------------
-
-In the same clone, ``signoff run signoff/mshr_bank.toml -j 4 --release``
-gave ``SIGNOFF PASS mshr_bank: 29 passed`` and ``signoff run
-signoff/purchasel_mshr.toml -j 8 --release`` gave ``SIGNOFF PASS
-purchasel_mshr: 30 passed`` (the record of this run's figures compared). ``make
-handoff`` wrote the base revision from the partition's ``base`` and the top's
-``closure`` variant (``HANDOFF PASS: revision base, 22 files``); its manifest
-first named the top's ``base`` variant, which ``scripts/handoff_manifest.py``
-now takes from ``HANDOFF_TOP_VARIANT_base``, and was written again at commit
-1a7d050 with a clean tree. ``make handoff-case`` still fails the manifest on
-an empty SPEF.
+   sign-off:  0.4450    0.9340 ^ input external delay
+   flat:       445.0     955.0 ^ input external delay
+                           2.3   slack (MET)

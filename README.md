@@ -87,9 +87,11 @@ those of a layout that is not signed off.
   coverage and mutants as an extra bench; it was not run on the ECO netlist. The throughput figures of
   the ECO revision come from sign-off's bench on its RTL at both levels.
 - Flat timing passes with little room: its worst func setup path, a PE input register at +2.3 ps, reads
-  +19.9 ps or better in sign-off. A likely cause, from reading the scripts and not tested by a run: the
-  port budgets count from the mean clock arrival at the registers, which flat timing takes over the
-  partitions' registers too, and those arrive about 50 ps after the top's.
+  +19.9 ps or better in sign-off. The cause, seen in a probe run of the flat session: the port budgets
+  count from the register nearest the mean clock arrival, and flat timing takes that mean over the
+  partitions' registers too. Its reference pin is `u_bank3/u_sequencer.g_slot[0].g_half[1].half_q[68]`
+  at 510.0 ps at SS; sign-off's is the top register `g_drain[2].u_skid.g_slot[1].row[51]` at 489.0 ps, so
+  every input arrives 21 ps later in flat timing. The check was left as it is.
 - `make signoff` now builds the closure round and both ECO rounds inside the build; it was last run end
   to end from a clean checkout in run 018. Runs 022 to 024 ran the same steps by hand in a clone with run
   020's build, at commits 80ff30a to a7e2099.
