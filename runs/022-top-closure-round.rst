@@ -114,8 +114,11 @@ The worst setup path is now a clock-gate enable inside the top
 (``g_request[3].u_stage.blocked_q[13]`` to ``g_port[14].u_buffer.u_entry0_gate``),
 and the worst hold path is a fill data register at FF
 (``u_fill.east_data[204]`` to ``u_fill.g_bank[3].bank_data[204]``). The own
-checks on this layout: RESET XCHECK PASS (RTL, netlist, layout), SCAN SHIFT
-PASS (52 chains of 461 to 465 flops), FLAT TIMING PASS (func setup +2.3 ps
+checks on this layout (``make own-checks``, run while the sign-off was still
+going, so that ``check-targets`` first stopped on the missing sign-off report
+and passed when run again after it, with IR 2.28% in all): RESET XCHECK PASS
+(RTL, netlist, layout), SCAN SHIFT PASS (52 chains of 461 to 465 flops),
+FLAT TIMING PASS (func setup +2.3 ps
 at SS, hold +3.5 ps at FF; shift hold +7.0 ps at FF); run 020's flat miss
 of -5.0 ps on port 14's input registers is gone, since the round repaired
 setup to a 20 ps margin on sign-off's extraction. The margin in
