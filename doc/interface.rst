@@ -330,8 +330,9 @@ Hit on a retiring entry                        Stalls the input queue until the 
 
 An entry is retiring from the cycle after the bank has read its final row of
 subentries until the edge at which that row leaves for the top. An entry with
-no subentry is retiring in the one cycle in which it reaches the head of the
-sequencer. A row waits for a drain-row credit, so while the top withholds them
+no subentry is retiring from the cycle after its line has filled until it
+reaches the head of the sequencer and retires, so a request to it waits and
+allocates, as in the base revision. A row waits for a drain-row credit, so while the top withholds them
 an entry can stay retiring for many cycles. The subentry limit counts late
 merges too.
 

@@ -22,11 +22,12 @@ Rule                             How the patch meets it
 ================================ ==================================================================
 Late merge below the limit and   In ``mshr_lookup`` the per-entry qualifiers ``merge_if_hit`` and
 not retiring, park at the        ``park_if_hit`` take ``~retiring_onehot`` where the base takes
-limit, stall while retiring      ``~filled_q``. ``retiring_onehot`` marks the entry at the head of
-                                 the ready set with no subentry (``retire[0]``, as before) and the
-                                 entry whose final row waits in the read stage (the sequencer's new
-                                 ``final_row_waiting`` with ``retire_entry[1]``). Both come from
-                                 registers, so nothing is added after the tag compare.
+limit, stall while retiring      ``~filled_q``. ``retiring_onehot`` marks every filled entry with no
+                                 subentry, which retires once it reaches the head of the ready set,
+                                 and the entry whose final row waits in the read stage (the
+                                 sequencer's new ``final_row_waiting`` with ``retire_entry[1]``).
+                                 Both come from registers, so nothing is added after the tag
+                                 compare.
 No row read of an entry while    In ``mshr_sequencer`` ``write_pending`` compares the entry of the
 the subentry write register      subentry write register with the entry of each line register. A
 holds a write for it             row read of the drain slot waits while its bit is set, for the

@@ -4,31 +4,32 @@
 // row_move into larger cells. A port next:REGISTER reads the register's present next state, and
 // d:REGISTER drives its data pin.
 module mshr_bank_eco_patch (
-  input  wire [1:0]  \u_lookup.retire ,
-  input  wire [9:0]  \u_lookup.retire_entry ,
-  input  wire        \u_lookup.final_row_waiting ,
-  input  wire        \u_sequencer.subentry_write ,
-  input  wire [4:0]  \u_sequencer.subentry_write_entry ,
-  input  wire [9:0]  \u_sequencer.slot_entry_q ,
-  input  wire        \u_sequencer.row_slot_q ,
-  input  wire        \u_sequencer.row_valid_q ,
-  input  wire        \u_sequencer.row_retire_q ,
-  input  wire [7:0]  \u_sequencer.slot_count_q ,
-  input  wire        \u_sequencer.rst_n ,
-  input  wire        \next:u_sequencer.drain_slot_q ,
-  input  wire [1:0]  \next:u_sequencer.drain_row_q ,
-  output wire [31:0] \u_lookup.retiring_onehot ,
-  output wire [1:0]  \u_sequencer.write_pending ,
-  output wire        \u_sequencer.reissue ,
-  output wire        \u_sequencer.row_valid_kept ,
-  output wire        \d:u_sequencer.drain_slot_q ,
-  output wire [1:0]  \d:u_sequencer.drain_row_q 
+  input  wire [31:0]  \u_lookup.filled_q ,
+  input  wire [127:0] \u_lookup.count_q ,
+  input  wire [9:0]   \u_lookup.retire_entry ,
+  input  wire         \u_lookup.final_row_waiting ,
+  input  wire         \u_sequencer.subentry_write ,
+  input  wire [4:0]   \u_sequencer.subentry_write_entry ,
+  input  wire [9:0]   \u_sequencer.slot_entry_q ,
+  input  wire         \u_sequencer.row_slot_q ,
+  input  wire         \u_sequencer.row_valid_q ,
+  input  wire         \u_sequencer.row_retire_q ,
+  input  wire [7:0]   \u_sequencer.slot_count_q ,
+  input  wire         \u_sequencer.rst_n ,
+  input  wire         \next:u_sequencer.drain_slot_q ,
+  input  wire [1:0]   \next:u_sequencer.drain_row_q ,
+  output wire [31:0]  \u_lookup.retiring_onehot ,
+  output wire [1:0]   \u_sequencer.write_pending ,
+  output wire         \u_sequencer.reissue ,
+  output wire         \u_sequencer.row_valid_kept ,
+  output wire         \d:u_sequencer.drain_slot_q ,
+  output wire [1:0]   \d:u_sequencer.drain_row_q 
 );
 
-  // Decode the entry at the head of the ready set and the entry whose final row waits
+  // Mark filled entries with no subentry and the entry whose final row waits
   genvar i;
   for (i = 0; i < 32; i = i + 1) begin : g_entry
-    assign \u_lookup.retiring_onehot [i] = (\u_lookup.retire [0] & (\u_lookup.retire_entry [4:0] == i))
+    assign \u_lookup.retiring_onehot [i] = (\u_lookup.filled_q [i] & (\u_lookup.count_q [4*i+3:4*i] == 4'd0))
                                           | (\u_lookup.final_row_waiting & (\u_lookup.retire_entry [9:5] == i));
   end
 

@@ -66,16 +66,19 @@ diff -Naur a/rtl/bank/mshr_lookup.sv b/rtl/bank/mshr_lookup.sv
    assign accept_if_hit = {ENTRIES{hit_drop}} | merge_if_hit | (park_if_hit & {ENTRIES{~lookup_from_park}});
  
    // Decide the outcome from reductions of the hit vector
-@@ -245,6 +249,8 @@
+@@ -245,6 +249,11 @@
        fill_onehot[i] = fill_done & (fill_done_entry == ENTRY_BITS'(i));
        retire_onehot[i] = (retire[0] & (retire_entry[0] == ENTRY_BITS'(i)))
                         | (retire[1] & (retire_entry[1] == ENTRY_BITS'(i)));
-+      retiring_onehot[i] = (retire[0] & (retire_entry[0] == ENTRY_BITS'(i)))
++      // Treat a filled entry with no subentry as retiring until it retires at the sequencer's head.
++      // Taking its retire from the ready queue's head instead would put that read ahead of the
++      // qualifiers, which settle from registers before the tag compare.
++      retiring_onehot[i] = (filled_q[i] & (count_q[i] == COUNT_BITS'(0)))
 +                         | (final_row_waiting & (retire_entry[1] == ENTRY_BITS'(i)));
      end
    end
  
-@@ -393,10 +399,12 @@
+@@ -393,10 +402,12 @@
      (retire_onehot & ~(valid_q & filled_q)) == '0);
    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
      (fill_onehot & ~(valid_q & ~filled_q)) == '0);
