@@ -2,10 +2,11 @@
 // Ports carry the flattened RTL names of the signals that they are bound to. The output
 // row_valid_kept has no RTL name: it stands in for the row register where the routed gates fold
 // row_move into larger cells. A port next:REGISTER reads the register's present next state, and
-// d:REGISTER drives its data pin.
+// d:REGISTER drives its data pin, and not:SIGNAL reads a signal's complement, which the routed
+// flops give at their QN pins.
 module mshr_bank_eco_patch (
   input  wire [31:0]  \u_lookup.filled_q ,
-  input  wire [127:0] \u_lookup.count_q ,
+  input  wire [127:0] \not:u_lookup.count_q ,
   input  wire [9:0]   \u_lookup.retire_entry ,
   input  wire         \u_lookup.final_row_waiting ,
   input  wire         \u_sequencer.subentry_write ,
@@ -29,7 +30,7 @@ module mshr_bank_eco_patch (
   // Mark filled entries with no subentry and the entry whose final row waits
   genvar i;
   for (i = 0; i < 32; i = i + 1) begin : g_entry
-    assign \u_lookup.retiring_onehot [i] = (\u_lookup.filled_q [i] & (\u_lookup.count_q [4*i+3:4*i] == 4'd0))
+    assign \u_lookup.retiring_onehot [i] = (\u_lookup.filled_q [i] & (\not:u_lookup.count_q [4*i+3:4*i] == 4'hf))
                                           | (\u_lookup.final_row_waiting & (\u_lookup.retire_entry [9:5] == i));
   end
 

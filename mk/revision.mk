@@ -19,7 +19,9 @@ ECO_BANK_BASE_SIGNOFF = $(CURDIR)/build/signoff/mshr_bank_base
 # of its inverters drove 102 loads at 1.6 ns of slew and the worst path missed by 1.3 ns (run 022).
 # Round 2 (variant eco, which holds the ECO netlist of eco-synth) therefore repairs slew, setup and
 # hold on sign-off's parasitics of round 1, with the clock tree left as it is, and routes the nets it
-# changed.
+# changed. It repairs slew and setup by sizing alone and keeps every base cell where it stands, since
+# the frozen placement allows no moved cell and the limit of 250 counts each added one; in run 023,
+# buffering added 68 cells and legalizing upsized cells moved 41.
 ECO_EDIT_RESULTS = $(FLOW_WORK)/results/asap7/mshr_bank/eco_edit
 ECO_EDIT_SIGNOFF = $(CURDIR)/build/signoff/mshr_bank_eco_edit
 layout-bank-eco: layout-bank eco-synth eco-edit-check
@@ -46,6 +48,7 @@ layout-bank-eco: layout-bank eco-synth eco-edit-check
 	  signoff run signoff/mshr_bank_eco.toml --only parasitics -D variant=eco_edit --out $(ECO_EDIT_SIGNOFF) && \
 	  $(MAKE) --no-print-directory eco-round ECO_LEVEL=mshr_bank ECO_SOURCE_VARIANT=eco_edit ECO_SOURCE_STAGE=6_1_fill \
 	    ECO_VARIANT=eco ECO_PARASITICS=$(ECO_EDIT_SIGNOFF)/parasitics ECO_REPAIR_CLOCK=0 \
+	    ECO_REPAIR_DESIGN=size ECO_SETUP_SIZING=1 ECO_KEEP_PLACEMENT=1 \
 	    ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_HOLD_TARGET=3 && \
 	  echo $$hash > $$stamp; \
 	fi

@@ -116,6 +116,48 @@ proc eco_unroute {nets} {
   return $unrouted
 }
 
+# Set resized cells back to their old master where the new one has no room
+# A wider cell that overlaps a neighbour or leaves the core would make the
+# legalizer move it or the neighbour, and the ECO's frozen placement allows
+# neither. Cells named eco_* are the ECO's own and may move.
+proc eco_keep_placement {before} {
+  set spans [dict create]
+  foreach inst [$::eco_block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst isPlaced]} {
+      set box [$inst getBBox]
+      dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+  }
+  set core [$::eco_block getCoreArea]
+  set restored 0
+  foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [string match eco_* $name]} {
+      continue
+    }
+    set old_master [lindex [dict get $before $name] 0]
+    if {$old_master eq [[$inst getMaster] getName]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set clear [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax]}]
+    if {$clear && [dict exists $spans [$box yMin]]} {
+      foreach span [dict get $spans [$box yMin]] {
+        lassign $span low high other
+        if {$other ne $name && $low < [$box xMax] && $high > [$box xMin]} {
+          set clear 0
+          break
+        }
+      }
+    }
+    if {!$clear} {
+      $inst swapMaster [[ord::get_db] findMaster $old_master]
+      incr restored
+    }
+  }
+  return $restored
+}
+
 # Count the signal nets that the detailed route has to route
 proc eco_open_nets {} {
   set open 0
@@ -182,12 +224,20 @@ if {[eco_switch ECO_REPAIR_HOLD 1]} {
   puts "ECO: [eco_hold_apply $plan] hold buffers added"
 }
 
+# Keep the placed cells where they stand, if the round asks for it
+set keep_placement [eco_switch ECO_KEEP_PLACEMENT 0]
+if {$keep_placement} {
+  puts "ECO: [eco_keep_placement $before] resized cells set back to their old master for want of room"
+  eco_report kept
+}
+
 # Legalize the new and changed cells around the locked rest
 set locked {}
 foreach inst [$::eco_block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      && (($keep_placement && ![string match eco_* $name])
+          || [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName])} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
