@@ -256,6 +256,21 @@ eco-edit-seed:
 	@cp $(ECO_EDIT_DIR)/proof/counterexamples.json $(ECO_SEED)
 	@echo "wrote $(ECO_SEED): $$(jq '.counterexamples | length' $(ECO_SEED)) counterexamples"
 
+# Write the cells that the edit removes into the ECO sign-off's frozen exceptions
+ECO_SIGNOFF_CONFIG := signoff/mshr_bank_eco.toml
+.PHONY: eco-frozen-except
+eco-frozen-except:
+	@test -e $(ECO_EDIT_DIR)/mshr_bank_edit.json || { echo "no edit report in $(ECO_EDIT_DIR): run make eco-edit"; exit 1; }
+	@python3 -c 'import json, re, sys; \
+	  removed = json.load(open(sys.argv[1]))["removed"]; \
+	  text = open(sys.argv[2]).read(); \
+	  listed = "except = [\n" + ",\n".join("  \"%s\"" % name for name in removed) + "\n]"; \
+	  text, count = re.subn(r"except = \[[^]]*\]", lambda match: listed, text); \
+	  assert count == 1, "no single except list in " + sys.argv[2]; \
+	  open(sys.argv[2], "w").write(text); \
+	  print("wrote %d removed cells into %s" % (len(removed), sys.argv[2]))' \
+	  $(ECO_EDIT_DIR)/mshr_bank_edit.json $(ECO_SIGNOFF_CONFIG)
+
 .PHONY: eco-edit-check-folder
 eco-edit-check-folder:
 	$(call eco_check,$(ECO_CHECK_DIR))

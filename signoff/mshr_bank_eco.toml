@@ -18,9 +18,10 @@ odb = "$flow/results/asap7/mshr_bank/$variant/6_final.odb"
 gds = "$flow/results/asap7/mshr_bank/$variant/6_final.gds"
 
 # Frozen against the base's final partition
-# The cells listed are those that the edit leaves without a load and removes
-# (build/eco/edit/mshr_bank_edit.json, written by eco/edit.py); write the
-# list again whenever the edit changes.
+# The cells listed are those that the edit leaves without a load and removes.
+# make eco-frozen-except writes the list from the edit's report
+# (build/eco/edit/mshr_bank_edit.json, written by eco/edit.py) whenever the
+# edit changes.
 [frozen]
 start = "$flow/results/asap7/mshr_bank/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -29,6 +30,7 @@ except = [
   "_37576_",
   "_37575_",
   "_32051_",
+  "_32050_",
   "_32055_",
   "_32054_",
   "_32057_",
@@ -51,8 +53,6 @@ except = [
   "_32076_",
   "_32079_",
   "_32078_",
-  "_23881_",
-  "_36677_",
   "_37511_",
   "_37509_",
   "_37507_",
@@ -65,14 +65,8 @@ except = [
   "_20842_",
   "_20841_",
   "_20825_",
-  "place1709",
-  "_27966_",
-  "_24027_",
   "_27879_",
-  "place1799",
-  "place1801",
-  "place1771",
-  "place1800"
+  "_24027_"
 ]
 
 [[mode]]
