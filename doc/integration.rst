@@ -144,7 +144,7 @@ Figure                                       Base revision                 ECO r
 Power at TT, sustained workload              183.06 mW, of which 19.3 mW   183.21 mW, of which 19.34 mW
                                              in each partition (run 022)   in each partition (runs 023,
                                                                            024)
-Static IR drop, partition (limit 1%)         0.86% (run 020)               0.86% (run 023)
+Static IR drop, partition (limit 1%)         0.86% (run 020)               0.86% (run 025)
 Static IR drop, top (limit 2%)               1.42% (run 022)               1.42% (run 024)
 IR drop, bumps to partition cells (limit 3%) 2.28% (run 022)               not run
 ============================================ ============================= =============================
@@ -236,20 +236,16 @@ The base revision has none: both levels give SIGNOFF PASS (the partition in
 run 020, 29 checks; the top in run 022, 29 checks), and flat timing across
 both levels passes (func setup +2.3 ps at SS, hold +3.5 ps at FF, run 022).
 These are the misses of the ECO revision, from sign-off's pending list
-(runs 023 and 024):
+(runs 024 and 025):
 
 ====================================== ======================================== =========
 Item                                   Figure                                   Limit
 ====================================== ======================================== =========
-Setup at SS, ECO partition             -233.7 ps on 240 endpoints, into the     0
-                                       lookup's hold registers
-Cells added or moved, ECO partition    342 (301 added, 41 moved)                250
-Placement of the base cells            41 moved by the repair round's resizing  0
+Cells added or moved, ECO partition    302 (302 added, 0 moved)                 250
 ECO top: levels                        the ECO partition's sign-off fails;      PASS
                                        every other check passes
 ====================================== ======================================== =========
 
-Hold (+5.4 ps), slew, DRC, LVS, IR drop and equivalence with the synthesized
-ECO RTL pass in the ECO partition. The partition's Liberty views model its
-boundary paths only, so the top's timing with the ECO views, which passes,
-does not show the misses inside the partition.
+Setup (+4.6 ps at SS), hold (+6.3 ps at FF), the frozen placement, pins and
+clock tree, slew, DRC, LVS, IR drop and equivalence with the synthesized ECO
+RTL pass in the ECO partition (run 025).

@@ -67,18 +67,22 @@ is therefore the better measure of what the ECO adds.
 ======================== ================ ================ =====
 Unit                     Generic gates    Mapped cells     Flops
 ======================== ================ ================ =====
-``u_lookup``             7,967 to 8,063   7,956 to 7,991   1,851
-                         (+96)            (+35)            (+0)
+``u_lookup``             7,967 to 8,223   7,956 to 8,114   1,851
+                         (+256)           (+158)           (+0)
 ``u_sequencer``          2,962 to 3,031   4,233 to 4,428   1,176
                          (+69)            (+195)           (+0)
 Other units              unchanged        unchanged        +0
-Bank                     +165             +230             +0
+Bank                     +325             +353             +0
 ======================== ================ ================ =====
 
-In the lookup the change is one AND-OR term per entry (32 cells once mapped,
-in the qualifiers that settle before the compare). In the sequencer it is two
-5-bit comparators, two 4-bit incrementers on the slot counts, and the
-multiplexers of the reissue. No flop is added, so the ECO adds no scan cell.
+In the lookup the change is, for each of the 32 entries, a test that the
+entry's count is zero and an AND-OR term with the decoded entry of the read
+stage, all in the qualifiers that settle before the compare. In the sequencer
+it is two 5-bit comparators, two 4-bit incrementers on the slot counts, and
+the multiplexers of the reissue. No flop is added, so the ECO adds no scan
+cell. The ECO's first form took the empty entry's retire from the ready
+queue's head, which cost 35 mapped cells in the lookup but put the queue read
+ahead of the qualifiers (run 023).
 
 On the layout
 -------------
@@ -90,28 +94,33 @@ partition from the routed base in two rounds of the routed ECO round
 (``flow/common/eco_route.tcl``): round 1 applies the edit of ``make
 eco-edit`` (written by ``edit.py`` from the ECO netlist and the routed
 netlist, and proven by ``make eco-edit-check``) with every base cell locked,
-and routes every net again; round 2 repairs slew, setup and hold and routes
-the nets it changed. Run 023 gave:
+and routes every net again; round 2 repairs slew and setup by sizing, adds
+hold buffers, keeps every base cell where it stands, and routes the nets it
+changed. Run 025 gave:
 
 =================== ========= ========= =========================================
 Figure              Round 1   Final     Limit
 =================== ========= ========= =========================================
-``cells_added``     233       301       with ``cells_moved``, at most 250
-``cells_moved``     0         41
-``cells_resized``   0         281
-``cells_removed``   47        47
-``nets_rerouted``             13,025    (round 1 routes every net)
-Setup at SS         -1,307 ps -233.7 ps 0
+``cells_added``     294       302       with ``cells_moved``, at most 250
+``cells_moved``     0         0
+``cells_resized``   0         5
+``cells_removed``   40        40
+``nets_rerouted``             12,986    (round 1 routes every net)
+Setup at SS         -107.2 ps +4.6 ps   0
 =================== ========= ========= =========================================
 
-The edit copies the ECO netlist's cones as synthesized, before the
-buffering that the flow does in placement, so one of its inverters drove 102
-loads. In the synthesized netlist ``retiring_onehot`` depends on
-``retire_entry[1]``, which the sequencer computes from its ready queue in the
-same cycle, so the edit's cells sit after 978 ps of base logic on the way
-into the lookup's hold registers. The ECO revision is therefore not signed
-off. The next step is in ``rtl.patch``: register the retiring entry, which
-the requirements' two ECO flops allow, and generate the edit again.
+The partition's sign-off passes every check but the size goal, 302 cells
+against 250, so the ECO revision is not signed off. The new logic itself is
+124 cells of the patch netlist. The rest are 57 copies of routed gates that
+read ``filled_q`` and must read ``retiring_onehot`` in the merge and park
+qualifiers while keeping ``filled_q`` elsewhere, 54 inverters where those
+gates read the other polarity, and 59 copies of the ECO netlist's cones for
+the sequencer's slot counts and row registers, which ABC had folded into
+larger cells.
+
+In run 023 the first form of the patch took the empty entry's retire from the
+sequencer's ready queue in the same cycle. The edit's cells then came after
+978 ps of base logic, and setup missed by 233.7 ps.
 
 Running
 -------

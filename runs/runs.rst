@@ -234,3 +234,12 @@ in this folder under its number.
      - 0
      - DRC and LVS pass
      - 0 cells added, moved or resized at the top
+   * - 025
+     - mshr_bank, ECO revision: the retiring qualifier from registers, the edit written again, two rounds
+     - routed, GDS, sign-off whole: SIGNOFF FAIL (26 pass; frozen and slack fail only on their stale pending rows; goals open)
+     - +4.6
+     - 0
+     - +6.3 (FF)
+     - 0
+     - DRC and LVS pass, 0 router violations; IR 0.86%
+     - 302 cells added, 0 moved, 5 resized, 40 removed

@@ -15,9 +15,9 @@ SIGNOFF PASS with 29 checks on the layout of run 013 (signed off again in run 02
 a7e2099), which reads that partition sign-off. The own checks pass on the same layouts: RESET XCHECK,
 SCAN SHIFT, FLAT TIMING and CHECK TARGETS. These runs were made in a clone with the build of run 020
 carried over; `make signoff` from a clean checkout was last run end to end in run 018. The ECO
-revision's partition is routed clean but misses setup by 233.7 ps and its size and placement goals, so
-its sign-off fails (run 023), and the ECO top, the base top around it, cannot pass its levels check
-(run 024). Release 1.0 is not made. Figures name their run; runs/runs.rst has them all.
+revision's partition passes every sign-off check but its size goal: 302 cells added against the 250 that
+the requirements allow (run 025), so it is not signed off, and the ECO top, the base top around it, cannot
+pass its levels check (run 024). Release 1.0 is not made. Figures name their run; runs/runs.rst has them all.
 
 ## RTL freeze
 
@@ -53,7 +53,7 @@ its commit. The ECO revision is kept apart as a patch in eco/ and does not touch
 | Scan chains | at most 500 flops a chain, balanced | 52 chains of 461 to 465 flops (24,100 flops), all flushed: SCAN SHIFT PASS | 022, `make scan-shift` |
 | Coverage, mutants | 90%; 85% and 70% | pass at both levels | 020, 022 |
 | Channel between partitions | at most 10 um | 5.4 um | 022, `make check-targets` |
-| ECO revision, partition | SIGNOFF PASS, at most 250 cells added or moved | routed, 0 violations; setup -233.7 ps, 301 cells added, 41 moved, 281 resized, 47 removed: SIGNOFF FAIL | 023 |
+| ECO revision, partition | SIGNOFF PASS, at most 250 cells added or moved | routed, 0 violations; setup +4.6 ps, hold +6.3 ps; 302 cells added, 0 moved, 5 resized, 40 removed: only the size goal fails (SIGNOFF FAIL) | 025 |
 | ECO revision, top | SIGNOFF PASS | the base top around the ECO partition, 0 cells changed: 29 pass, `levels` fails on the partition: SIGNOFF FAIL | 024 |
 
 `ENTRIES` is 32. The partition comes within 3% of its planned 21,000 cells at 32 entries. The top is about 80%
@@ -72,15 +72,15 @@ those of a layout that is not signed off.
 
 ## Open
 
-- The ECO revision (signoff/pending). Its partition (run 023) is the edit of run 021 on the routed base,
-  with every net routed again, and a repair round: routed with 0 violations, DRC, LVS, equivalence with
-  the synthesized ECO RTL, the bench, gatesim, coverage and mutants pass, but setup misses by 233.7 ps at
-  SS on 240 endpoints, the repair moved 41 base cells, and 301 cells added plus 41 moved exceed the 250
-  that the requirements allow. The edit's cells follow the sequencer's same-cycle retire entry (978 ps of
-  base logic) into the lookup's hold registers; the next step is in the ECO's RTL patch (register the
-  retiring entry), not in the layout. The ECO top (run 024) is the base top's closed layout around the
-  ECO partition's GDS and views, which keep the base's pins and abstract: 29 checks pass, 0 cells change at
-  the top, and only `levels` fails, on the ECO partition's own sign-off.
+- The ECO revision (signoff/pending). Its partition (run 025) is the edit on the routed base, with every
+  net routed again, and a sizing round that keeps every base cell in place: setup +4.6 ps and hold
+  +6.3 ps, frozen placement, pins and clock tree unchanged, DRC, LVS, equivalence with the synthesized ECO
+  RTL, the bench, gatesim, coverage and mutants pass. The size goal fails: 302 cells added against 250.
+  The edit's new logic is 124 cells; copies of routed gates that read `filled_q` (57), inverters (54)
+  and copied cones of the sequencer's next state (59) make up the rest. Run 023's edit missed the same
+  goal with 342 and setup by 233.7 ps. The ECO top (run 024) is the base top's closed layout around the
+  ECO partition's GDS and views, which keep the base's pins and abstract: 29 checks pass, 0 cells change
+  at the top, and only `levels` fails, on the ECO partition's own sign-off.
 - Release 1.0 is not made, since the ECO revision does not pass. `signoff run --release` passes for the
   base revision at both levels (run 022); it was not run on the ECO revision, whose sign-off fails.
 - `late_merge`, the ECO's own bench run, runs on the ECO RTL (`make eco-test`) and in sign-off's
@@ -101,7 +101,8 @@ those of a layout that is not signed off.
   that the round did not touch, which later passes clear; in run 021 they did not clear. A route of every
   net from its guide (`ECO_REROUTE=all`) avoids them and the DRT-1231 stops, at the cost of a full route.
 - The edit's generator converges in one round from its committed counterexamples
-  (`eco/counterexamples.json`); from none it had not converged after seven rounds.
+  (`eco/counterexamples.json`). From run 021's seed it took six rounds on the current patch (run 025);
+  from none it had not converged after seven rounds (run 021).
 - `duplicates` lists three pairs in older new code: two inside `eco/edit.py` and `eco/netlist.py`, and
   the bank and top sessions of `mk/handoff.mk`.
 - Mutant survivors that no port can reach are listed with their reasons in tb/README.rst.
