@@ -141,11 +141,10 @@ partition pins and top cells.
 ============================================ ============================= =============================
 Figure                                       Base revision                 ECO revision
 ============================================ ============================= =============================
-Power at TT, sustained workload              183.06 mW, of which 19.3 mW   183.21 mW, of which 19.34 mW
-                                             in each partition (run 022)   in each partition (runs 023,
-                                                                           024)
+Power at TT, sustained workload              183.06 mW, of which 19.3 mW   183.13 mW, of which 19.32 mW
+                                             in each partition (run 022)   in each partition (run 025)
 Static IR drop, partition (limit 1%)         0.86% (run 020)               0.86% (run 025)
-Static IR drop, top (limit 2%)               1.42% (run 022)               1.42% (run 024)
+Static IR drop, top (limit 2%)               1.42% (run 022)               1.42% (run 025)
 IR drop, bumps to partition cells (limit 3%) 2.28% (run 022)               not run
 ============================================ ============================= =============================
 

@@ -117,5 +117,24 @@ routed netlist has no net for an entry's empty count, so the patch builds one
 for every entry and the routed gates that read ``filled_q`` need copies and
 inverters. ``late_merge`` was not run on the ECO netlist.
 
+The top
+-------
+
+The ECO partition keeps the base's LEF byte for byte, and its views' clock
+insertion moved by under a picosecond (272.4 against 271.7 ps at SS). The
+ECO top is therefore the base top's closed layout with the new partition's
+GDS and views (``make layout-top-eco``, run here with the closure round's
+prerequisites taken as built, since this clone's base top was built before a
+change to ``flow/common/repair.tcl``, which a full make would have routed
+again). ``signoff run signoff/purchasel_mshr_eco.toml -j 3 --record``::
+
+   OPEN  levels       0 of 1 items passed
+         fail mshr_bank: build/signoff/mshr_bank-eco/report.json says FAIL
+   SIGNOFF OPEN purchasel_mshr-eco (not signed off): 29 passed; open: levels
+
+Setup is +19.9 ps at SS and hold +3.5 ps at FF, as in the base top, IR drop
+1.42%, and power 183.13 mW at TT. The sign-off took 67 minutes, an hour of it
+in mutants.
+
 The partition, placed (left) and routed (right), is in
 ``runs/025-bank-eco.png``.

@@ -243,3 +243,12 @@ in this folder under its number.
      - 0
      - DRC and LVS pass, 0 router violations; IR 0.86%
      - 302 cells added, 0 moved, 5 resized, 40 removed
+   * - 025
+     - purchasel_mshr, ECO revision: the closed base top around run 025's ECO partition
+     - GDS, sign-off whole: SIGNOFF OPEN (29 pass; levels open on the ECO partition's size goal)
+     - +19.9
+     - 0
+     - +3.5 (FF)
+     - 0
+     - DRC and LVS pass; IR 1.42%
+     - 0 cells added, moved or resized at the top

@@ -9,15 +9,16 @@ crossbars between them.
 
 ![The top of run 022, placed (left) and routed (right)](runs/022-top-closure.png)
 
-**Status: the base revision is signed off; the ECO revision is not.** The partition `mshr_bank` gives
-SIGNOFF PASS with 29 checks on the layout of run 013 (signed off again in run 020, commit 4965f7c). The top
+**Status: the base revision is signed off; the ECO revision is not.** The partition `mshr_bank` gives SIGNOFF
+PASS with 29 checks on the layout of run 013 (signed off again in run 020, commit 4965f7c). The top
 `purchasel_mshr` gives SIGNOFF PASS with 29 checks on the layout of its closure round (run 022, commit
-a7e2099), which reads that partition sign-off. The own checks pass on the same layouts: RESET XCHECK,
-SCAN SHIFT, FLAT TIMING and CHECK TARGETS. These runs were made in a clone with the build of run 020
-carried over; `make signoff` from a clean checkout was last run end to end in run 018. The ECO
-revision's partition passes every sign-off check but its size goal: 302 cells added against the 250 that
-the requirements allow (run 025), so it is not signed off, and the ECO top, the base top around it, cannot
-pass its levels check (run 024). Release 1.0 is not made. Figures name their run; runs/runs.rst has them all.
+a7e2099), which reads that partition sign-off. The own checks pass on the same layouts: RESET XCHECK, SCAN
+SHIFT, FLAT TIMING and CHECK TARGETS. These runs were made in a clone with the build of run 020 carried over;
+`make signoff` from a clean checkout was last run end to end in run 018. The ECO revision's partition passes
+every sign-off check but its size goal: 302 cells added against the 250 that the requirements allow (run 025),
+so it is not signed off. The ECO top, the base top around it, passes 29 checks and cannot pass its levels
+check while the partition fails (run 025). Release 1.0 is not made. Figures name their run; runs/runs.rst has
+them all.
 
 ## RTL freeze
 
@@ -54,7 +55,7 @@ its commit. The ECO revision is kept apart as a patch in eco/ and does not touch
 | Coverage, mutants | 90%; 85% and 70% | pass at both levels | 020, 022 |
 | Channel between partitions | at most 10 um | 5.4 um | 022, `make check-targets` |
 | ECO revision, partition | SIGNOFF PASS, at most 250 cells added or moved | routed, 0 violations; setup +4.6 ps, hold +6.3 ps; 302 cells added, 0 moved, 5 resized, 40 removed: only the size goal fails (SIGNOFF FAIL) | 025 |
-| ECO revision, top | SIGNOFF PASS | the base top around the ECO partition, 0 cells changed: 29 pass, `levels` fails on the partition: SIGNOFF FAIL | 024 |
+| ECO revision, top | SIGNOFF PASS | the base top around the ECO partition, 0 cells changed: 29 pass, `levels` open on the partition's size goal (SIGNOFF OPEN); setup +19.9 ps, hold +3.5 ps, power 183.13 mW | 025 |
 
 `ENTRIES` is 32. The partition comes within 3% of its planned 21,000 cells at 32 entries. The top is about 80%
 above its 18,000-cell estimate, mostly in the 16 port buffers (1,712 flops) and the four drain skids (1,700
@@ -78,9 +79,9 @@ those of a layout that is not signed off.
   RTL, the bench, gatesim, coverage and mutants pass. The size goal fails: 302 cells added against 250.
   The edit's new logic is 124 cells; copies of routed gates that read `filled_q` (57), inverters (54)
   and copied cones of the sequencer's next state (59) make up the rest. Run 023's edit missed the same
-  goal with 342 and setup by 233.7 ps. The ECO top (run 024) is the base top's closed layout around the
+  goal with 342 and setup by 233.7 ps. The ECO top (run 025) is the base top's closed layout around the
   ECO partition's GDS and views, which keep the base's pins and abstract: 29 checks pass, 0 cells change
-  at the top, and only `levels` fails, on the ECO partition's own sign-off.
+  at the top, and only `levels` stays open, on the ECO partition's size goal.
 - Release 1.0 is not made, since the ECO revision does not pass. `signoff run --release` passes for the
   base revision at both levels (run 022); it was not run on the ECO revision, whose sign-off fails.
 - `late_merge`, the ECO's own bench run, runs on the ECO RTL (`make eco-test`) and in sign-off's
