@@ -82,14 +82,34 @@ layout-top-closed: layout-top
 
 # Build both revisions, sign off each level of each, partition first, then run the project's own checks
 # The base top is the closure round's layout (layout-top-closed); the ECO revision is built from the
-# base's routed databases (mk/revision.mk).
-signoff: layout-top-closed layout-top-eco
+# base's routed databases (mk/revision.mk). The base revision's sign-off and own checks do not wait
+# for the ECO revision, so with make -j 2 they run while the ECO rounds route. Each sign-off keeps its
+# verdict in build/signoff/verdicts, and the summary names every one that failed.
+SIGNOFF_VERDICTS = $(CURDIR)/build/signoff/verdicts
+
+# $(1) sign-off file in signoff/, $(2) level name
+define signoff-level
+	@mkdir -p $(SIGNOFF_VERDICTS) && rm -f $(SIGNOFF_VERDICTS)/$(2)
+	@signoff run signoff/$(1).toml && echo pass > $(SIGNOFF_VERDICTS)/$(2) || echo fail > $(SIGNOFF_VERDICTS)/$(2)
+endef
+
+.PHONY: signoff-base signoff-eco
+signoff-base: layout-top-closed
+	$(call signoff-level,mshr_bank,mshr_bank)
+	$(call signoff-level,purchasel_mshr,purchasel_mshr)
+	@rm -f $(SIGNOFF_VERDICTS)/own-checks
+	@$(MAKE) --no-print-directory own-checks && echo pass > $(SIGNOFF_VERDICTS)/own-checks \
+	  || echo fail > $(SIGNOFF_VERDICTS)/own-checks
+
+signoff-eco: layout-top-eco
+	$(call signoff-level,mshr_bank_eco,mshr_bank-eco)
+	$(call signoff-level,purchasel_mshr_eco,purchasel_mshr-eco)
+
+signoff: signoff-base signoff-eco
 	@failed=""; \
-	signoff run signoff/mshr_bank.toml || failed="$$failed mshr_bank"; \
-	signoff run signoff/purchasel_mshr.toml || failed="$$failed purchasel_mshr"; \
-	signoff run signoff/mshr_bank_eco.toml || failed="$$failed mshr_bank-eco"; \
-	signoff run signoff/purchasel_mshr_eco.toml || failed="$$failed purchasel_mshr-eco"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	for name in mshr_bank purchasel_mshr mshr_bank-eco purchasel_mshr-eco own-checks; do \
+	  [ "$$(cat $(SIGNOFF_VERDICTS)/$$name 2>/dev/null)" = pass ] || failed="$$failed $$name"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF RUN FAIL:$$failed"; exit 1; fi; \
 	echo "SIGNOFF RUN DONE: read each level's verdict above"
 
