@@ -162,9 +162,10 @@ revision's top is the closure round's variant (``closure``); the ECO
 revision's partition views are read from ``mshr_bank/views_eco`` in
 ``FLOW_WORK`` (``HANDOFF_BANK_VIEWS``). The logs go to
 ``build/handoff/work/REVISION/``. In run 022 the target wrote both revisions
-(``HANDOFF PASS``, 22 files each) in about 10 minutes each on 4 threads. The
-ECO revision's files are those of a layout that is not signed off (see the
-misses below).
+(``HANDOFF PASS``, 22 files each) in about 10 minutes each on 4 threads, and
+in run 025 it wrote the ECO revision again from its new layout (commit
+e9e5a68, ``HANDOFF PASS``, 22 files). The ECO revision's files are those of a
+layout that is not signed off (see the misses below).
 
 ===================== =====================================================================
 File                  Contents

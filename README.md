@@ -68,8 +68,9 @@ base revision passes the release bars. In run 022 (commit a7e2099, in a clone wi
 `signoff run signoff/mshr_bank.toml --release` gives SIGNOFF PASS (29 checks) and
 `signoff run signoff/purchasel_mshr.toml --release` gives SIGNOFF PASS (30 checks, the record among
 them), the own checks pass, and `make handoff` writes both revisions' 22 files each, with manifests
-written again at commit 1a7d050 on a clean tree (HANDOFF PASS). The ECO revision's hand-off files are
-those of a layout that is not signed off.
+written again at commit 1a7d050 on a clean tree (HANDOFF PASS). The ECO revision's files were written
+again from run 025's layout at commit e9e5a68 (HANDOFF PASS, 22 files); they come from a layout that is
+not signed off.
 
 ## Open
 
