@@ -252,3 +252,12 @@ in this folder under its number.
      - 0
      - DRC and LVS pass; IR 1.42%
      - 0 cells added, moved or resized at the top
+   * - 026
+     - both levels, base revision: make signoff from a clean clone (commits 0dcfde2 to e9e5a68)
+     - GDS, sign-off whole: SIGNOFF PASS mshr_bank (29) and purchasel_mshr (30), own checks PASS
+     - +19.9 (top), +13.4 (partition)
+     - 0
+     - +3.5 (FF)
+     - 0
+     - DRC and LVS pass; IR 1.42% top, 2.28% in all
+     - the same figures as runs 013 and 022

@@ -1,0 +1,38 @@
+# ECO bench run on the routed partition netlists
+
+NETLIST_BENCH_DIR := build/eco/netlist_bench
+NETLIST_BENCH_ECO_NETLIST ?= $(FLOW_WORK)/results/asap7/mshr_bank/eco/6_final.v
+NETLIST_BENCH_BASE_NETLIST ?= $(FLOW_WORK)/results/asap7/mshr_bank/base/6_final.v
+NETLIST_BENCH_JOBS := 2
+NETLIST_BENCH_SECONDS := 600
+
+# Cell models from the kit's Liberty at TT, every Vt
+# The kit's Verilog flops are UDPs, which Verilator evaluates like gates: a flop then took the new
+# value of a flop on the same clock through one inverter, so the models come from Liberty instead.
+NETLIST_BENCH_LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+NETLIST_BENCH_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+  $(wildcard $(NETLIST_BENCH_LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
+NETLIST_BENCH_CELLS := $(NETLIST_BENCH_DIR)/cells/asap7_cells.v
+
+$(NETLIST_BENCH_CELLS): $(NETLIST_BENCH_LIBERTY) scripts/netlist_bench.sh
+	@if [ $(words $(NETLIST_BENCH_LIBERTY)) -ne 15 ]; then \
+	  echo "found $(words $(NETLIST_BENCH_LIBERTY)) of 15 TT Liberty files in $(NETLIST_BENCH_LIBERTY_DIR)"; \
+	  echo "NETLIST BENCH FAIL"; exit 1; fi
+	@scripts/netlist_bench.sh cells $@ $(NETLIST_BENCH_LIBERTY)
+
+# The bench build of sim.mk with two jobs, the ECO top around the netlist, and the ECO run
+NETLIST_BENCH_VERILATOR = $(subst -j 4 ,-j $(NETLIST_BENCH_JOBS) ,$(subst --output-groups 4 ,--output-groups $(NETLIST_BENCH_JOBS) ,$(SIM_VERILATOR)))
+NETLIST_BENCH = NETLIST_BENCH_VERILATOR='$(NETLIST_BENCH_VERILATOR)' NETLIST_BENCH_TOP=$(SIM_TOP) \
+  NETLIST_BENCH_BENCH='$(SIM_INC) $(SIM_BENCH)' NETLIST_BENCH_RTL=$(ECO_DIR)/rtl NETLIST_BENCH_CELLS=$(NETLIST_BENCH_CELLS) \
+  NETLIST_BENCH_PLUSARGS='+verilator+seed+1 $(ECO_RUN) $(ECO_SWITCH) +period_ns=$(SIM_PERIOD)' \
+  NETLIST_BENCH_SECONDS=$(NETLIST_BENCH_SECONDS) scripts/netlist_bench.sh run
+
+.PHONY: eco-netlist-test eco-netlist-test-case
+
+# Run late_merge with the ECO partition's routed netlist in all four banks
+eco-netlist-test: $(ECO_DIR)/rtl.stamp $(NETLIST_BENCH_CELLS)
+	@$(NETLIST_BENCH) $(NETLIST_BENCH_DIR)/eco $(NETLIST_BENCH_ECO_NETLIST) pass
+
+# Show that late_merge fails on the base partition's routed netlist, which never merges late
+eco-netlist-test-case: $(ECO_DIR)/rtl.stamp $(NETLIST_BENCH_CELLS)
+	@$(NETLIST_BENCH) $(NETLIST_BENCH_DIR)/base $(NETLIST_BENCH_BASE_NETLIST) 'expected it to merge late'

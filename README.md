@@ -13,12 +13,12 @@ crossbars between them.
 PASS with 29 checks on the layout of run 013 (signed off again in run 020, commit 4965f7c). The top
 `purchasel_mshr` gives SIGNOFF PASS with 29 checks on the layout of its closure round (run 022, commit
 a7e2099), which reads that partition sign-off. The own checks pass on the same layouts: RESET XCHECK, SCAN
-SHIFT, FLAT TIMING and CHECK TARGETS. These runs were made in a clone with the build of run 020 carried over;
-`make signoff` from a clean checkout was last run end to end in run 018. The ECO revision's partition passes
-every sign-off check but its size goal: 302 cells added against the 250 that the requirements allow (run 025),
-so it is not signed off. The ECO top, the base top around it, passes 29 checks and cannot pass its levels
-check while the partition fails (run 025). Release 1.0 is not made. Figures name their run; runs/runs.rst has
-them all.
+SHIFT, FLAT TIMING and CHECK TARGETS. `make -j 2 signoff` from a clean clone gave the same base-revision
+figures as the table of targets, and the same own-check results (run 026, commits 0dcfde2 to e9e5a68). The ECO
+revision's partition passes every sign-off check but its size goal: 302 cells added against the 250 that the
+requirements allow (run 025), so it is not signed off. The ECO top, the base top around it, passes 29 checks
+and cannot pass its levels check while the partition fails (run 025). Release 1.0 is not made. Figures name
+their run; runs/runs.rst has them all.
 
 ## RTL freeze
 
@@ -94,9 +94,9 @@ not signed off.
   partitions' registers too. Its reference pin is `u_bank3/u_sequencer.g_slot[0].g_half[1].half_q[68]`
   at 510.0 ps at SS; sign-off's is the top register `g_drain[2].u_skid.g_slot[1].row[51]` at 489.0 ps, so
   every input arrives 21 ps later in flat timing. The check was left as it is.
-- `make signoff` now builds the closure round and both ECO rounds inside the build; it was last run end
-  to end from a clean checkout in run 018. Runs 022 to 024 ran the same steps by hand in a clone with run
-  020's build, at commits 80ff30a to a7e2099.
+- `make signoff` from a clean clone (run 026) gave SIGNOFF PASS at both base levels and passed the own checks,
+  with the figures of runs 013 and 022. Its ECO chain was still running when the run was recorded; the ECO
+  figures come from run 025, built in another clone with the same scripts.
 - The partition trunk reaches the partition clock pins 15 ps after its target (run 020), and the skew
   across the partition pins is up to +52.1 ps against 55.6 (run 022).
 - The router's first passes in an incremental route flag about 240 spacing violations at clock wires
