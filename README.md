@@ -31,28 +31,28 @@ its commit. The ECO revision is kept apart as a patch in eco/ and does not touch
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, partition | 1.111 ns at SS 0.63 V, OCV 5% | setup +13.4 ps, hold +5.6 ps (sign-off, routed, all corners and modes) | 013, 020 |
-| Clock, top | 1.111 ns at SS 0.63 V, OCV 5% | setup +19.9 ps, hold +4.6 ps SS, +3.5 ps FF, every path and mode (sign-off, routed); flat across both levels setup +2.3 ps, hold +3.5 ps (FLAT TIMING PASS). Run 020: output setup -21.7 ps | 022 |
-| Port register skew, top | within 5% of the period (55.6 ps) of the mean | 40.2 ps, pass (50.6 ps in run 018) | 022 |
-| Clock skew and latency, top | | 60.9 ps skew, 453.7 ps mean latency at SS (run 018: 97.1 and 719) | 022 |
-| Clock-pin slew, top | 60 ps at TT | 58.94 ps, pass (61.2 ps in run 018) | 022 |
-| Top routing | no overflow, no router violations | 0 violations, DRC and LVS pass (closure round, every net routed again) | 022 |
-| Partition routing | as above | 0 violations, DRC and LVS pass | 013 |
-| Static IR drop | 1% partition, 2% top, 3% in all | 0.86% partition; top 1.42%; 2.28% from the bumps to the partition's cells | 020, 022 |
-| Slew and capacitance | Liberty limits | pass at both levels; worst top slew 317.1 ps at SS (limit 320; run 020 had 12 pins over) | 020, 022 |
+| Clock, partition | 1.111 ns at SS 0.63 V, OCV 5% | setup +13.4 ps, hold +5.6 ps (sign-off, routed, all corners and modes) | 013, 020, 026 |
+| Clock, top | 1.111 ns at SS 0.63 V, OCV 5% | setup +19.9 ps, hold +4.6 ps SS, +3.5 ps FF, every path and mode (sign-off, routed); flat across both levels setup +2.3 ps, hold +3.5 ps (FLAT TIMING PASS). Run 020: output setup -21.7 ps | 022, 026 |
+| Port register skew, top | within 5% of the period (55.6 ps) of the mean | 40.2 ps, pass (50.6 ps in run 018) | 022, 026 |
+| Clock skew and latency, top | | 60.9 ps skew, 453.7 ps mean latency at SS (run 018: 97.1 and 719) | 022 (latency also 026) |
+| Clock-pin slew, top | 60 ps at TT | 58.94 ps, pass (61.2 ps in run 018) | 022, 026 |
+| Top routing | no overflow, no router violations | 0 violations, DRC and LVS pass (closure round, every net routed again) | 022, 026 |
+| Partition routing | as above | 0 violations, DRC and LVS pass | 013, 026 |
+| Static IR drop | 1% partition, 2% top, 3% in all | 0.86% partition; top 1.42%; 2.28% from the bumps to the partition's cells | 020, 022, 026 |
+| Slew and capacitance | Liberty limits | pass at both levels; worst top slew 317.1 ps at SS (limit 320; run 020 had 12 pins over) | 020, 022, 026 |
 | Requests per cycle | 4 | 4 (`bench_requests_per_cycle`) | sign-off bench, both levels |
 | Fill lines per cycle | 0.5 | 0.5 | sign-off bench |
 | Fill words per cycle | 8 | 8 | sign-off bench |
 | Miss latency | at most 6 cycles | 5 edges from acceptance to `mem_req` | bench run `latency` |
 | Trace match | restructured = base, cycle for cycle | all 12 runs identical | `make trace-match` |
-| Partition cells | about 21,000 | 21,530 at synthesis (4,180 flops), 23,675 routed, 2 SRAMs | 013 |
-| Top cells | about 18,000 | 32,372 at synthesis (7,316 flops), 16 SRAMs, 44,569 placed; 108,987 logic cells at both levels | 022 |
-| Power | from the sustained workload | 183.06 mW at TT with the four partitions, each 19.3 mW of it | 022 |
-| Partition utilization | 56%, at most 9,921 um2 die | 55.2% routed, 113.4 by 87.48 um die (9,920 um2), core 112.32 by 86.4 um (9,704 um2) | 013, 020 |
-| Top outline | at most 70,354 um2 die | 252.2 by 278.96 um die (70,354 um2), core 251.10 by 277.83 um (69,763 um2), 68.7% of the core routed | 022 |
-| SLVT share | at most 35% | 10.7% partition, 9.8% top, 10.4% of the chip (routed) | 013, 022 |
+| Partition cells | about 21,000 | 21,530 at synthesis (4,180 flops), 23,675 routed, 2 SRAMs | 013, 026 |
+| Top cells | about 18,000 | 32,372 at synthesis (7,316 flops), 16 SRAMs, 44,569 placed; 108,987 logic cells at both levels | 022, 026 |
+| Power | from the sustained workload | 183.06 mW at TT with the four partitions, each 19.3 mW of it | 022, 026 |
+| Partition utilization | 56%, at most 9,921 um2 die | 55.2% routed, 113.4 by 87.48 um die (9,920 um2), core 112.32 by 86.4 um (9,704 um2) | 013, 020, 026 |
+| Top outline | at most 70,354 um2 die | 252.2 by 278.96 um die (70,354 um2), core 251.10 by 277.83 um (69,763 um2), 68.7% of the core routed | 022, 026 |
+| SLVT share | at most 35% | 10.7% partition, 9.8% top, 10.4% of the chip (routed) | 013, 022, 026 |
 | Scan chains | at most 500 flops a chain, balanced | 52 chains of 461 to 465 flops (24,100 flops), all flushed: SCAN SHIFT PASS | 022, `make scan-shift` |
-| Coverage, mutants | 90%; 85% and 70% | pass at both levels | 020, 022 |
+| Coverage, mutants | 90%; 85% and 70% | pass at both levels | 020, 022, 026 |
 | Channel between partitions | at most 10 um | 5.4 um | 022, `make check-targets` |
 | ECO revision, partition | SIGNOFF PASS, at most 250 cells added or moved | routed, 0 violations; setup +4.6 ps, hold +6.3 ps; 302 cells added, 0 moved, 5 resized, 40 removed: only the size goal fails (SIGNOFF FAIL) | 025 |
 | ECO revision, top | SIGNOFF PASS | the base top around the ECO partition, 0 cells changed: 29 pass, `levels` open on the partition's size goal (SIGNOFF OPEN); setup +19.9 ps, hold +3.5 ps, power 183.13 mW | 025 |
