@@ -7,7 +7,9 @@ FLOW_THREADS ?= 4
 # line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Run ORFS one goal at a time, also under make -j: its do- goals carry no order, and with make -j 2
+# do-gds read 6_final.def before do-6_report had written it (run 026).
+FLOW_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   OPENROAD_EXE=$(shell command -v openroad) \

@@ -7,8 +7,8 @@ NETLIST_BENCH_JOBS := 2
 NETLIST_BENCH_SECONDS := 600
 
 # Cell models from the kit's Liberty at TT, every Vt
-# The kit's Verilog flops are UDPs, which Verilator evaluates like gates: a flop then took the new
-# value of a flop on the same clock through one inverter, so the models come from Liberty instead.
+# The kit's Verilog flops are UDPs, which Verilator evaluates like gates, so a flop took the new
+# value of another flop on its clock net two gates away. The models therefore come from Liberty.
 NETLIST_BENCH_LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 NETLIST_BENCH_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
   $(wildcard $(NETLIST_BENCH_LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
