@@ -115,7 +115,10 @@ signoff/pending. This is the second edit that misses it. The qualifier
 has to be decided in each of the 32 entries ahead of the tag compare, and the
 routed netlist has no net for an entry's empty count, so the patch builds one
 for every entry and the routed gates that read ``filled_q`` need copies and
-inverters. ``late_merge`` was not run on the ECO netlist.
+inverters. ``make eco-netlist-test`` then ran ``late_merge`` on this
+partition's routed netlist in all four banks: NETLIST BENCH PASS, with a log
+line for line that of the RTL run, and the base netlist fails it as it must
+(tb/README.rst).
 
 The top
 -------

@@ -58,7 +58,16 @@ base level.
 What this run does not cover
 ----------------------------
 
-The ECO chain of the same ``make signoff`` (the ECO partition's two rounds,
-its views, the ECO top and their sign-offs) was still running when this
-record was written; its result is the subject of run 025, whose layouts were
-built in another clone with the same scripts.
+The ECO chain of the same ``make -j 2 signoff`` stopped after the ECO
+partition's first round had routed clean::
+
+   ERROR: RuntimeError: Unable to open file: .../mshr_bank/eco_edit//6_final.def (errno=2) in Layout.read
+   make[3]: *** [/opt/orfs/flow/Makefile:681: do-gds-merged] Error 1
+
+Under ``make -j 2`` the round's finishing call ``do-6_final.sdc do-6_report
+do-gds`` ran its ORFS goals side by side, and the GDS merge read the final DEF
+before the report had written it. Every ORFS call now runs with ``-j 1``
+(``FLOW_ORFS`` in mk/flow.mk). ``make signoff-eco`` then started the ECO
+chain again in the same tree at commit 516a489; it was still running when
+this record was written. The ECO figures are those of run 025, built in
+another clone with the same scripts.

@@ -85,9 +85,11 @@ not signed off.
   at the top, and only `levels` stays open, on the ECO partition's size goal.
 - Release 1.0 is not made, since the ECO revision does not pass. `signoff run --release` passes for the
   base revision at both levels (run 022); it was not run on the ECO revision, whose sign-off fails.
-- `late_merge`, the ECO's own bench run, runs on the ECO RTL (`make eco-test`) and in sign-off's
-  coverage and mutants as an extra bench; it was not run on the ECO netlist. The throughput figures of
-  the ECO revision come from sign-off's bench on its RTL at both levels.
+- `late_merge`, the ECO's own bench run, runs on the ECO RTL (`make eco-test`), in sign-off's coverage
+  and mutants as an extra bench, and on the ECO partition's routed netlist of run 025 in all four banks
+  (`make eco-netlist-test`, NETLIST BENCH PASS; on the base netlist it fails, as it must). On the netlist
+  only `late_merge` with seed 1 was run, with delay-free cell models from the kit's Liberty. The
+  throughput figures of the ECO revision come from sign-off's bench on its RTL at both levels.
 - Flat timing passes with little room: its worst func setup path, a PE input register at +2.3 ps, reads
   +19.9 ps or better in sign-off. The cause, seen in a probe run of the flat session: the port budgets
   count from the register nearest the mean clock arrival, and flat timing takes that mean over the
@@ -95,8 +97,9 @@ not signed off.
   at 510.0 ps at SS; sign-off's is the top register `g_drain[2].u_skid.g_slot[1].row[51]` at 489.0 ps, so
   every input arrives 21 ps later in flat timing. The check was left as it is.
 - `make signoff` from a clean clone (run 026) gave SIGNOFF PASS at both base levels and passed the own checks,
-  with the figures of runs 013 and 022. Its ECO chain was still running when the run was recorded; the ECO
-  figures come from run 025, built in another clone with the same scripts.
+  with the figures of runs 013 and 022. Its ECO chain stopped on an ordering fault of `make -j 2` in the
+  ECO round's finishing step (fixed: every ORFS call runs with `-j 1`), and `make signoff-eco` was started
+  again; the ECO figures come from run 025, built in another clone with the same scripts.
 - The partition trunk reaches the partition clock pins 15 ps after its target (run 020), and the skew
   across the partition pins is up to +52.1 ps against 55.6 (run 022).
 - The router's first passes in an incremental route flag about 240 spacing violations at clock wires
@@ -123,6 +126,7 @@ not signed off.
 | `make layout-bank-eco`, `make layout-top-eco` | the ECO revision's partition from the routed base partition in two rounds, and the base top around it |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF per corner and SDC per mode of both levels of one revision (`HANDOFF_REVISION`, base or eco) in build/handoff/REVISION with a manifest, from finished results only |
 | `make eco-round` | a routed ECO round on a level's routed layout into an ORFS variant of its own (`ECO_LEVEL`, `ECO_VARIANT`, `ECO_ROUND_EDIT`) |
+| `make eco-netlist-test` | the ECO run `late_merge` on the ECO partition's routed netlist; `make eco-netlist-test-case` must fail on the base netlist |
 | `make eco-edit-check` | the ECO revision's edit on the routed partition and its equivalence proof; `make eco-edit-fault` must fail |
 | `make derate-report` | the derate on the unshared clock paths of the top's worst setup paths |
 | `make pictures` | each level's final placement and routing side by side |
