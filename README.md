@@ -70,7 +70,8 @@ base revision passes the release bars. In run 022 (commit a7e2099, in a clone wi
 them), the own checks pass, and `make handoff` writes both revisions' 22 files each, with manifests
 written again at commit 1a7d050 on a clean tree (HANDOFF PASS). The ECO revision's files were written
 again from run 025's layout at commit e9e5a68 (HANDOFF PASS, 22 files); they come from a layout that is
-not signed off.
+not signed off. `make signoff` from a clean clone reproduced the base revision's figures (run 026); its
+ECO chain has not yet run to the end.
 
 ## Open
 
