@@ -87,10 +87,13 @@ layout-top-closed: layout-top
 # verdict in build/signoff/verdicts, and the summary names every one that failed.
 SIGNOFF_VERDICTS = $(CURDIR)/build/signoff/verdicts
 
+# Keep the verdict that sign-off writes into its report, since it exits 0 on OPEN as on PASS
 # $(1) sign-off file in signoff/, $(2) level name
 define signoff-level
 	@mkdir -p $(SIGNOFF_VERDICTS) && rm -f $(SIGNOFF_VERDICTS)/$(2)
-	@signoff run signoff/$(1).toml && echo pass > $(SIGNOFF_VERDICTS)/$(2) || echo fail > $(SIGNOFF_VERDICTS)/$(2)
+	-signoff run signoff/$(1).toml
+	@jq -r '.verdict' build/signoff/$(2)/report.json > $(SIGNOFF_VERDICTS)/$(2) 2>/dev/null \
+	  || echo "no report" > $(SIGNOFF_VERDICTS)/$(2)
 endef
 
 .PHONY: signoff-base signoff-eco
@@ -98,8 +101,8 @@ signoff-base: layout-top-closed
 	$(call signoff-level,mshr_bank,mshr_bank)
 	$(call signoff-level,purchasel_mshr,purchasel_mshr)
 	@rm -f $(SIGNOFF_VERDICTS)/own-checks
-	@$(MAKE) --no-print-directory own-checks && echo pass > $(SIGNOFF_VERDICTS)/own-checks \
-	  || echo fail > $(SIGNOFF_VERDICTS)/own-checks
+	@$(MAKE) --no-print-directory own-checks && echo PASS > $(SIGNOFF_VERDICTS)/own-checks \
+	  || echo FAIL > $(SIGNOFF_VERDICTS)/own-checks
 
 signoff-eco: layout-top-eco
 	$(call signoff-level,mshr_bank_eco,mshr_bank-eco)
@@ -108,10 +111,12 @@ signoff-eco: layout-top-eco
 signoff: signoff-base signoff-eco
 	@failed=""; \
 	for name in mshr_bank purchasel_mshr mshr_bank-eco purchasel_mshr-eco own-checks; do \
-	  [ "$$(cat $(SIGNOFF_VERDICTS)/$$name 2>/dev/null)" = pass ] || failed="$$failed $$name"; \
+	  verdict=$$(cat $(SIGNOFF_VERDICTS)/$$name 2>/dev/null || echo "no verdict"); \
+	  echo "$$name: $$verdict"; \
+	  [ "$$verdict" = PASS ] || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF RUN FAIL:$$failed"; exit 1; fi; \
-	echo "SIGNOFF RUN DONE: read each level's verdict above"
+	echo "SIGNOFF RUN DONE: every level gives SIGNOFF PASS and the own checks pass"
 
 # Write the bump feed points of the top grid into the top's sign-off file
 .PHONY: bump-sources

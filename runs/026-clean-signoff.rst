@@ -67,7 +67,19 @@ partition's first round had routed clean::
 Under ``make -j 2`` the round's finishing call ``do-6_final.sdc do-6_report
 do-gds`` ran its ORFS goals side by side, and the GDS merge read the final DEF
 before the report had written it. Every ORFS call now runs with ``-j 1``
-(``FLOW_ORFS`` in mk/flow.mk). ``make signoff-eco`` then started the ECO
-chain again in the same tree at commit 516a489; it was still running when
-this record was written. The ECO figures are those of run 025, built in
-another clone with the same scripts.
+(``FLOW_ORFS`` in mk/flow.mk). ``make signoff-eco`` then ran the ECO chain
+again in the same tree at commit 516a489 (1 h 11 min, 8 threads). Its edit,
+rounds and figures are those of run 025, and sign-off's record check finds
+every figure equal to runs/signoff.csv::
+
+   ECO repaired: worst setup slack 5.8 ps, hold slack 14.2 ps at slow
+   PASS  record       21 of 21 items passed
+   SIGNOFF OPEN mshr_bank-eco (not signed off): 29 passed; open: goals
+   PASS  record       18 of 18 items passed
+   SIGNOFF OPEN purchasel_mshr-eco (not signed off): 30 passed; open: levels
+
+``signoff run`` exits 0 on OPEN as on PASS, and the first form of the
+summary took that exit status for the verdict, so it would have counted both
+ECO levels as passed. The summary now reads the verdict from each level's
+report and passes only on SIGNOFF PASS; with these verdicts it gives
+``SIGNOFF RUN FAIL: mshr_bank-eco purchasel_mshr-eco``.

@@ -70,8 +70,7 @@ base revision passes the release bars. In run 022 (commit a7e2099, in a clone wi
 them), the own checks pass, and `make handoff` writes both revisions' 22 files each, with manifests
 written again at commit 1a7d050 on a clean tree (HANDOFF PASS). The ECO revision's files were written
 again from run 025's layout at commit e9e5a68 (HANDOFF PASS, 22 files); they come from a layout that is
-not signed off. `make signoff` from a clean clone reproduced the base revision's figures (run 026); its
-ECO chain has not yet run to the end.
+not signed off. `make signoff` from a clean clone reproduced the figures of both revisions (run 026).
 
 ## Open
 
@@ -99,8 +98,9 @@ ECO chain has not yet run to the end.
   every input arrives 21 ps later in flat timing. The check was left as it is.
 - `make signoff` from a clean clone (run 026) gave SIGNOFF PASS at both base levels and passed the own checks,
   with the figures of runs 013 and 022. Its ECO chain stopped on an ordering fault of `make -j 2` in the
-  ECO round's finishing step (fixed: every ORFS call runs with `-j 1`), and `make signoff-eco` was started
-  again; the ECO figures come from run 025, built in another clone with the same scripts.
+  ECO round's finishing step (fixed: every ORFS call runs with `-j 1`); `make signoff-eco` then rebuilt the
+  ECO revision in the same tree with run 025's figures (sign-off's record check equal at both levels):
+  SIGNOFF OPEN at both ECO levels, on the partition's size goal.
 - The partition trunk reaches the partition clock pins 15 ps after its target (run 020), and the skew
   across the partition pins is up to +52.1 ps against 55.6 (run 022).
 - The router's first passes in an incremental route flag about 240 spacing violations at clock wires
