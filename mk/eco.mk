@@ -185,7 +185,7 @@ eco-generic: $(ECO_DIR)/rtl.stamp
 $(ECO_PATCH_NETLIST): eco/patch.v eco/patch.tcl
 	@mkdir -p $(ECO_EDIT_DIR)
 	@echo "mapping eco/patch.v to $@"
-	@PLATFORM_DIR=$(ECO_PLATFORM) PATCH_SOURCE=eco/patch.v PATCH_NETLIST=$@ \
+	@PLATFORM_DIR=$(ECO_PLATFORM) PATCH_SOURCE=eco/patch.v PATCH_NETLIST=$@ PATCH_LIBRARY_DIR=$(ECO_EDIT_DIR) \
 	  yosys -q -c eco/patch.tcl > $(ECO_EDIT_DIR)/patch.log 2>&1 || { tail -n 20 $(ECO_EDIT_DIR)/patch.log; exit 1; }
 
 # Write the edit from the two netlists; the generator proves each round with ABC and takes the
