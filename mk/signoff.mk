@@ -87,11 +87,14 @@ layout-top-closed: layout-top
 # verdict in build/signoff/verdicts, and the summary names every one that failed.
 SIGNOFF_VERDICTS = $(CURDIR)/build/signoff/verdicts
 
+# Judge every level against the release bars with make signoff SIGNOFF_RELEASE=1
+SIGNOFF_ARGS = $(if $(SIGNOFF_RELEASE),--release)
+
 # Keep the verdict that sign-off writes into its report, since it exits 0 on OPEN as on PASS
 # $(1) sign-off file in signoff/, $(2) level name
 define signoff-level
 	@mkdir -p $(SIGNOFF_VERDICTS) && rm -f $(SIGNOFF_VERDICTS)/$(2)
-	-signoff run signoff/$(1).toml
+	-signoff run signoff/$(1).toml $(SIGNOFF_ARGS)
 	@jq -r '.verdict' build/signoff/$(2)/report.json > $(SIGNOFF_VERDICTS)/$(2) 2>/dev/null \
 	  || echo "no report" > $(SIGNOFF_VERDICTS)/$(2)
 endef

@@ -18,7 +18,8 @@ odb = "$flow/results/asap7/mshr_bank/$variant/6_final.odb"
 gds = "$flow/results/asap7/mshr_bank/$variant/6_final.gds"
 
 # Frozen against the base's final partition
-# The cells listed are those that the edit leaves without a load and removes.
+# The cells listed are those that the edit leaves without a load and removes. A routed cell that the
+# edit reconnects in place of a new cell of its master stays, where it stands.
 # make eco-frozen-except writes the list from the edit's report
 # (build/eco/edit/mshr_bank_edit.json, written by eco/edit.py) whenever the
 # edit changes.
@@ -47,24 +48,10 @@ except = [
   "_37806_",
   "_37618_",
   "_37617_",
-  "_32075_",
   "_32074_",
-  "_32077_",
   "_32076_",
-  "_32079_",
   "_32078_",
-  "_37511_",
-  "_37509_",
-  "_37507_",
-  "_27979_",
-  "_27978_",
-  "_27977_",
-  "_27973_",
-  "_27972_",
-  "_27971_",
-  "_20842_",
-  "_20841_",
-  "_20825_",
+  "place1709",
   "_27879_",
   "_24027_"
 ]
