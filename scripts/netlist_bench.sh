@@ -58,7 +58,9 @@ case $phase in
 
   # Build the bench around a partition netlist and run it
   # The top, the SRAM models and the package come from NETLIST_BENCH_RTL, the cells from
-  # NETLIST_BENCH_CELLS. EXPECTED is pass, or a line that the failing run must print.
+  # NETLIST_BENCH_CELLS, the runs from NETLIST_BENCH_RUNS, one line of plusargs each. EXPECTED is
+  # pass, which also compares every run's figures with its log in NETLIST_BENCH_REFERENCE, or a line
+  # that the only run must print when it fails.
   run)
     work=${2:-}
     netlist=${3:-}
@@ -108,27 +110,90 @@ case $phase in
       echo "netlist-bench: the bench in $work/obj is up to date"
     fi
 
-    # Run
-    plusargs=${NETLIST_BENCH_PLUSARGS:-}
-    name=$(echo "$plusargs" | grep -o '+test=[a-z_]*' | cut -d= -f2)
-    log=$work/$name.log
-    echo "netlist-bench: running $plusargs, time-out $seconds s"
-    start=$(date +%s.%N)
-    timeout "$seconds" "$work/obj/bench" $plusargs > "$log" 2>&1
-    status=$?
-    run_seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
-    last=$(grep -v '^- \|^$' "$log" | tail -n 1)
-    [ $status -eq 124 ] && fail "$name stopped at the time-out of $seconds s, see $log"
-    echo "netlist-bench: $name ended after $run_seconds s with status $status, log in $log"
+    # Run each listed run, every one in its own log
+    runs=${NETLIST_BENCH_RUNS:-}
+    period=${NETLIST_BENCH_PERIOD:-}
+    [ -n "$runs" ] || fail "no runs in NETLIST_BENCH_RUNS"
+    [ -n "$period" ] || fail "no clock period in NETLIST_BENCH_PERIOD"
+    [ "$expected" = "pass" ] || [ $(echo "$runs" | wc -l) -eq 1 ] || fail "a run that must fail is judged alone"
+    reference=${NETLIST_BENCH_REFERENCE:-}
+    if [ "$expected" = "pass" ]; then
+      [ -d "$reference" ] || fail "no folder of RTL logs $reference"
+      echo "netlist-bench: $(echo "$runs" | wc -l) runs with +verilator+seed+1 +period_ns=$period, time-out $seconds s each"
+      echo "netlist-bench: figures compared with the RTL logs in $reference"
+    fi
+    failed=0
+    count=0
+    table=""
+    while IFS= read -r args; do
+      count=$((count + 1))
+      name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+      log=$work/run.$name.log
+      plusargs="+verilator+seed+1 $args +period_ns=$period"
+      [ "$expected" = "pass" ] || echo "netlist-bench: running $plusargs, time-out $seconds s"
+      start=$(date +%s.%N)
+      timeout "$seconds" "$work/obj/bench" $plusargs > "$log" 2>&1
+      status=$?
+      run_seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
+      last=$(grep -v '^- \|^$' "$log" | tail -n 1)
+      [ $status -eq 124 ] && last="stopped at the time-out of $seconds s"
+
+      # Leave a run that must fail to the verdict below
+      if [ "$expected" != "pass" ]; then
+        [ $status -eq 124 ] && fail "$name $last, see $log"
+        echo "netlist-bench: $name ended after $run_seconds s with status $status, log in $log"
+        continue
+      fi
+
+      # Take the run's verdict, then its figures against the RTL's
+      figures=$(grep '^FIGURE' "$log" | cut -d' ' -f2- | tr '\n' ' ' | sed 's/ $//')
+      reference_log=$reference/run.$name.log
+      reference_last=$(grep -v '^- \|^$' "$reference_log" 2>/dev/null | tail -n 1)
+      reference_figures=$(grep '^FIGURE' "$reference_log" 2>/dev/null | cut -d' ' -f2- | tr '\n' ' ' | sed 's/ $//')
+      reference_seconds=$(sed -n 's/.*walltime \([0-9.]*\) s.*/\1/p' "$reference_log" 2>/dev/null)
+      if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|^ERROR' "$log"; then
+        verdict=PASS
+      else
+        verdict=FAIL
+      fi
+      if [ ! -s "$reference_log" ]; then
+        compared="no RTL log"
+      elif [ "$reference_last" != "BENCH PASS" ]; then
+        compared="RTL log without BENCH PASS"
+      elif [ -z "$reference_figures" ]; then
+        compared="no RTL figures"
+      elif [ "$(head -n 1 "$log")" != "$(head -n 1 "$reference_log")" ]; then
+        compared="another run on the RTL"
+      elif [ "$figures" != "$reference_figures" ]; then
+        compared="differ"
+      else
+        compared="equal"
+      fi
+
+      # Report the run
+      if [ $verdict = PASS ] && [ "$compared" = "equal" ]; then
+        printf 'PASS  %-24s %6s s  %s\n' "$name" "$run_seconds" "$figures"
+      else
+        failed=$((failed + 1))
+        [ $verdict = PASS ] && reason="figures: $compared" || reason=$last
+        printf 'FAIL  %-24s %6s s  %s\n' "$name" "$run_seconds" "$reason"
+        grep '^ERROR\|%Error' "$log" | head -n 5 | sed 's/^/      /'
+        [ "$compared" = "differ" ] && printf '      netlist  %s\n      RTL      %s\n' "$figures" "$reference_figures"
+        [ "$compared" = "another run on the RTL" ] && printf '      netlist  %s\n      RTL      %s\n' \
+          "$(head -n 1 "$log")" "$(head -n 1 "$reference_log")"
+      fi
+      [ -n "$reference_seconds" ] && reference_seconds=$(printf '%.1f' "$reference_seconds")
+      table=$table$(printf '%-24s %-6s %-26s %9s %6s  %s' "$name" "$verdict" "$compared" "$run_seconds" \
+        "${reference_seconds:--}" "$figures")$'\n'
+    done <<< "$runs"
 
     if [ "$expected" = "pass" ]; then
-      if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|^ERROR' "$log"; then
-        echo "PASS  $name  $(grep '^reference model:\|^scoreboard:' "$log" | tr '\n' ' ')"
-        echo "NETLIST BENCH PASS"
-        exit 0
-      fi
-      echo "FAIL  $name: $last"
-      grep '^ERROR\|%Error' "$log" | head -n 5 | sed 's/^/      /'
+      echo
+      echo "netlist-bench: $netlist against the RTL logs in $reference"
+      printf '%-24s %-6s %-26s %9s %6s  %s\n' "run" "bench" "figures against the RTL" "netlist s" "RTL s" "figures on the netlist"
+      printf '%s' "$table"
+      echo "$((count - failed)) of $count runs passed with the RTL's figures, logs in $work"
+      [ $failed -eq 0 ] && [ $count -gt 0 ] && { echo "NETLIST BENCH PASS"; exit 0; }
       echo "NETLIST BENCH FAIL"
       exit 1
     fi
