@@ -96,31 +96,47 @@ eco-edit`` (written by ``edit.py`` from the ECO netlist and the routed
 netlist, and proven by ``make eco-edit-check``) with every base cell locked,
 and routes every net again; round 2 repairs slew and setup by sizing, adds
 hold buffers, keeps every base cell where it stands, and routes the nets it
-changed. Run 025 gave:
+changed. Run 027 gave:
 
 =================== ========= ========= =========================================
 Figure              Round 1   Final     Limit
 =================== ========= ========= =========================================
-``cells_added``     294       302       with ``cells_moved``, at most 250
+``cells_added``     237       244       with ``cells_moved``, at most 250
 ``cells_moved``     0         0
-``cells_resized``   0         5
-``cells_removed``   40        40
-``nets_rerouted``             12,986    (round 1 routes every net)
-Setup at SS         -107.2 ps +4.6 ps   0
+``cells_resized``   0         2
+``cells_removed``   26        26
+``nets_rerouted``             12,890    (round 1 routes every net)
+Setup at SS         -159.9 ps +6.6 ps   0
+Hold at FF                    +7.4 ps   0
 =================== ========= ========= =========================================
 
-The partition's sign-off passes every check but the size goal, 302 cells
-against 250, so the ECO revision is not signed off. The new logic itself is
-124 cells of the patch netlist. The rest are 57 copies of routed gates that
-read ``filled_q`` and must read ``retiring_onehot`` in the merge and park
-qualifiers while keeping ``filled_q`` elsewhere, 54 inverters where those
-gates read the other polarity, and 59 copies of the ECO netlist's cones for
-the sequencer's slot counts and row registers, which ABC had folded into
-larger cells.
+The partition's sign-off passes every check, the size goal among them. Of
+the 237 cells of the edit, 117 come from the patch netlist, 48 are copies of
+routed gates that read ``filled_q`` and must read ``retiring_onehot`` in the
+merge and park qualifiers while keeping ``filled_q`` elsewhere, 32 are
+inverters, and 40 are copies of the ECO netlist's cones for the sequencer's
+slot counts and row registers. Round 2 added 7 hold buffers.
 
-In run 023 the first form of the patch took the empty entry's retire from the
-sequencer's ready queue in the same cycle. The edit's cells then came after
-978 ps of base logic, and setup missed by 233.7 ps.
+Three changes to the edit brought it from 294 cells (run 025) to 237:
+
+* The patch reads each register in the polarity of its flop, which has only
+  a QN pin, and writes the complement of ``retiring_onehot``, which the
+  qualifiers read. Each entry takes one AND-OR-invert cell over a decode of
+  the final row's entry in two groups of bits and the entry's empty test.
+  These two cells of each entry are instantiated in ``patch.v``, since ABC
+  decoded each entry in a cell of its own.
+* ``patch.tcl`` maps the rest of the patch with unit cell areas, so that ABC
+  minimizes cells rather than area, and the patch qualifies the base's
+  ``drain_issue`` (a ``base:`` port) instead of copying its ECO cone.
+* A routed cell that the edit leaves without a load is reconnected in place
+  of a new cell of the same master, where it stands (``eco_edit_reuse`` in
+  the edit). Thirteen cells are reused, most of them the copied gates'
+  originals.
+
+Runs 023 and 025 missed the size goal with 342 and 302 cells. In run 023 the
+first form of the patch took the empty entry's retire from the sequencer's
+ready queue in the same cycle. The edit's cells then came after 978 ps of
+base logic, and setup missed by 233.7 ps.
 
 Running
 -------

@@ -19,21 +19,21 @@ mshr_bank-eco,bench_cycles,1198
 mshr_bank-eco,bench_fill_lines_per_cycle,0.5
 mshr_bank-eco,bench_fill_words_per_cycle,8
 mshr_bank-eco,bench_requests_per_cycle,4
-mshr_bank-eco,cell_area_um2,3499.7
+mshr_bank-eco,cell_area_um2,3498.73
 mshr_bank-eco,core_area_um2,9704.45
 mshr_bank-eco,die_area_um2,9920.23
-mshr_bank-eco,eco_cells_added_or_moved,302
-mshr_bank-eco,eco_cells_removed,40
-mshr_bank-eco,eco_cells_resized,5
+mshr_bank-eco,eco_cells_added_or_moved,244
+mshr_bank-eco,eco_cells_removed,26
+mshr_bank-eco,eco_cells_resized,2
 mshr_bank-eco,excepted_endpoints,0
 mshr_bank-eco,exceptions,2
-mshr_bank-eco,hold_slack_ns,0.006322
+mshr_bank-eco,hold_slack_ns,0.007364
 mshr_bank-eco,period_ns,1.111
-mshr_bank-eco,power_mw,19.3163
-mshr_bank-eco,setup_slack_ns,0.004622
+mshr_bank-eco,power_mw,19.3227
+mshr_bank-eco,setup_slack_ns,0.006574
 mshr_bank-eco,synth_cells,21364
 mshr_bank-eco,timed_endpoints,17886
-mshr_bank-eco,wire_length_um,165374
+mshr_bank-eco,wire_length_um,165926
 purchasel_mshr,bench_cycles,1198
 purchasel_mshr,bench_fill_lines_per_cycle,0.5
 purchasel_mshr,bench_fill_words_per_cycle,8
