@@ -61,7 +61,7 @@ purchasel_mshr-eco,excepted_endpoints,0
 purchasel_mshr-eco,exceptions,2
 purchasel_mshr-eco,hold_slack_ns,0.003484
 purchasel_mshr-eco,period_ns,1.111
-purchasel_mshr-eco,power_mw,183.131
+purchasel_mshr-eco,power_mw,183.157
 purchasel_mshr-eco,setup_slack_ns,0.019872
 purchasel_mshr-eco,synth_cells,32372
 purchasel_mshr-eco,timed_endpoints,35918
