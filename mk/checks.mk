@@ -147,6 +147,31 @@ check-targets-case:
 CHECKS_ALL = reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-layout scan-shift flat-timing check-targets
 CHECKS_CASES = reset-xcheck-case scan-shift-case flat-timing-case check-targets-case
 
+# The checks that read layouts, on the ECO revision's
+# Flat timing reads the ECO levels' sign-off outputs through a folder of links
+# named after the levels, so run make signoff-eco first.
+ECO_CHECKS_DIR = $(CURDIR)/build/checks_eco
+ECO_CHECKS_RESULTS = $(CHECKS_RESULTS)/mshr_bank/eco/6_final.odb $(CHECKS_RESULTS)/purchasel_mshr/eco/6_final.odb
+ECO_CHECKS_SIGNOFF = $(ECO_CHECKS_DIR)/signoff
+ECO_CHECKS = CHECKS_DIR=$(ECO_CHECKS_DIR) SCAN_SHIFT_BANK_DB=$(word 1,$(ECO_CHECKS_RESULTS)) \
+  SCAN_SHIFT_TOP_DB=$(word 2,$(ECO_CHECKS_RESULTS)) CHECK_TARGETS_BANK_DB=$(word 1,$(ECO_CHECKS_RESULTS)) \
+  CHECK_TARGETS_TOP_DB=$(word 2,$(ECO_CHECKS_RESULTS)) CHECK_TARGETS_WORK=$(ECO_CHECKS_DIR)/targets \
+  FLAT_TIMING_WORK=$(ECO_CHECKS_DIR)/flat_timing FLAT_TIMING_SOURCE=signoff FLAT_TIMING_SIGNOFF_DIR=$(ECO_CHECKS_SIGNOFF)
+
+.PHONY: own-checks-eco
+own-checks-eco:
+	@for file in $(ECO_CHECKS_RESULTS); do test -s $$file || { echo "no ECO layout $$file"; echo "own-checks-eco FAIL"; exit 1; }; done
+	@rm -rf $(ECO_CHECKS_SIGNOFF) && mkdir -p $(ECO_CHECKS_SIGNOFF)
+	@ln -s $(CURDIR)/build/signoff/mshr_bank-eco $(ECO_CHECKS_SIGNOFF)/mshr_bank
+	@ln -s $(CURDIR)/build/signoff/purchasel_mshr-eco $(ECO_CHECKS_SIGNOFF)/purchasel_mshr
+	@failed=""; \
+	for target in reset-xcheck-layout scan-shift flat-timing check-targets; do \
+	  echo "== $$target on the ECO revision"; \
+	  $(MAKE) --no-print-directory $$target $(ECO_CHECKS) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks-eco FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks-eco PASS"
+
 .PHONY: own-checks own-check-cases
 own-checks own-check-cases:
 	@failed=""; \

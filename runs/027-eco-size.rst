@@ -114,5 +114,33 @@ Power at TT               19.32 mW 19.32 mW
 The requirements limit cells added or moved, and the goal counts those:
 244. Counted with the resized cells instead, the edit comes to 246.
 
+``signoff run signoff/mshr_bank_eco.toml --record`` then gave ``SIGNOFF PASS
+mshr_bank-eco: 29 passed``, and ``--release`` 30 checks.
+
+The ECO top
+-----------
+
+The ECO partition keeps the base's pins and LEF, so ``make layout-top-eco``
+wrote the base top's closed layout again with the new partition's GDS and
+views, with 0 cells changed at the top. ``signoff run
+signoff/purchasel_mshr_eco.toml --record`` (with the size goal's pending row
+gone)::
+
+   PASS  frozen       7 of 7 items passed, 153 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS purchasel_mshr-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup is +19.9 ps at SS and hold +4.6 ps at SS and +3.5 ps at FF, as in the
+base top. IR drop is 1.42% and power 183.16 mW at TT (183.13 mW in run 025).
+
+Release runs
+------------
+
+In the same tree, ``signoff run --release`` gave SIGNOFF PASS for
+``mshr_bank`` (29 checks, commit 2af62e2), ``purchasel_mshr`` (30 checks,
+commit 5a086c2) and ``mshr_bank-eco`` (30 checks, commit 8614687). The base
+levels' files were those of run 026.
+
 The partition, placed (left) and routed (right), is in
 ``runs/027-bank-eco.png``.

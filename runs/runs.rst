@@ -261,3 +261,21 @@ in this folder under its number.
      - 0
      - DRC and LVS pass; IR 1.42% top, 2.28% in all
      - the same figures as runs 013 and 022
+   * - 027
+     - mshr_bank, ECO revision: the third edit (polarity of the flops, instantiated entry cells, cells mapped by count, removed cells reused), two rounds
+     - routed, GDS, sign-off whole: SIGNOFF PASS (29; 30 with --release)
+     - +6.6
+     - 0
+     - +7.4 (FF)
+     - 0
+     - DRC and LVS pass, 0 router violations; IR 0.86%
+     - 244 cells added, 0 moved, 2 resized, 26 removed, 13 reused
+   * - 027
+     - purchasel_mshr, ECO revision: the closed base top around run 027's ECO partition
+     - GDS, sign-off whole: SIGNOFF PASS (30)
+     - +19.9
+     - 0
+     - +3.5 (FF)
+     - 0
+     - DRC and LVS pass; IR 1.42%
+     - 0 cells added, moved or resized at the top

@@ -11,7 +11,7 @@ from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parent.parent
 RESULTS = PROJECT / "build/flow/results/asap7"
-WORK = PROJECT / "build/checks/targets"
+WORK = Path(os.environ.get("CHECK_TARGETS_WORK", PROJECT / "build/checks/targets"))
 BANKS = ["u_bank0", "u_bank1", "u_bank2", "u_bank3"]
 STAGES = ["6_final", "5_route", "4_cts", "3_place"]
 

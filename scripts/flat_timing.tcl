@@ -166,7 +166,7 @@ if {$step ne "run"} {
 # Pick the sources: sign-off's extraction, the flow's routed databases, or
 # placed databases with estimated parasitics
 set results $project_dir/build/flow/results/asap7
-set work $project_dir/build/checks/flat_timing
+set work [expr {[info exists ::env(FLAT_TIMING_WORK)] ? $::env(FLAT_TIMING_WORK) : "$project_dir/build/checks/flat_timing"}]
 set wanted [expr {[info exists ::env(FLAT_TIMING_SOURCE)] ? $::env(FLAT_TIMING_SOURCE) : "auto"}]
 file mkdir $work
 
