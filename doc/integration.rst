@@ -7,10 +7,13 @@ own clock, reset, PE-cluster ports and memory port, and the slices share
 nothing. Inside it sit four copies of the hardened partition ``mshr_bank``,
 which you never place yourself, since the slice's layout already holds them.
 
-The base revision is signed off: both levels give SIGNOFF PASS, the top in run
-022 on the layout of its closure round and the partition in run 020, and the
-project's own checks pass on them. The ECO revision is built and routed but not
-signed off; its misses are listed at the end of these notes.
+Both revisions are signed off at both levels. In the base revision the top
+gives SIGNOFF PASS on the layout of its closure round (run 022) and the
+partition on that of run 013, both built again from a clean clone in run 026,
+and the project's own checks pass on them. The ECO revision is the base top
+around the ECO partition, which is the scripted edit of the routed base
+partition; both of its levels give SIGNOFF PASS (run 027). Every level of both
+revisions passes sign-off's release bars (run 027).
 
 Outline and pins
 ----------------
@@ -80,7 +83,10 @@ Port register skew                     40.2 ps (limit 55.6)     022
 ====================================== ======================== =========
 
 The medians are the figures that the partition's views record. Run 018
-rebuilt the partition bit for bit equal to run 013's layout.
+rebuilt the partition bit for bit equal to run 013's layout. The ECO
+partition keeps the base's clock tree, and its views put the clock path into
+the partition at 276.5 ps at SS and 168.7 ps at FF, against 275.1 ps and
+167.9 ps in the base's views written in the same tree (run 027).
 
 Reset
 -----
@@ -141,11 +147,11 @@ partition pins and top cells.
 ============================================ ============================= =============================
 Figure                                       Base revision                 ECO revision
 ============================================ ============================= =============================
-Power at TT, sustained workload              183.06 mW, of which 19.3 mW   183.13 mW, of which 19.32 mW
-                                             in each partition (run 022)   in each partition (run 025)
-Static IR drop, partition (limit 1%)         0.86% (run 020)               0.86% (run 025)
-Static IR drop, top (limit 2%)               1.42% (run 022)               1.42% (run 025)
-IR drop, bumps to partition cells (limit 3%) 2.28% (run 022)               not run
+Power at TT, sustained workload              183.06 mW, of which 19.3 mW   183.16 mW, of which 19.32 mW
+                                             in each partition (run 022)   in each partition (run 027)
+Static IR drop, partition (limit 1%)         0.86% (run 020)               0.86% (run 027)
+Static IR drop, top (limit 2%)               1.42% (run 022)               1.42% (run 027)
+IR drop, bumps to partition cells (limit 3%) 2.28% (run 022)               2.28% (run 027)
 ============================================ ============================= =============================
 
 Hand-off files
@@ -163,9 +169,8 @@ revision's partition views are read from ``mshr_bank/views_eco`` in
 ``FLOW_WORK`` (``HANDOFF_BANK_VIEWS``). The logs go to
 ``build/handoff/work/REVISION/``. In run 022 the target wrote both revisions
 (``HANDOFF PASS``, 22 files each) in about 10 minutes each on 4 threads, and
-in run 025 it wrote the ECO revision again from its new layout (commit
-e9e5a68, ``HANDOFF PASS``, 22 files). The ECO revision's files are those of a
-layout that is not signed off (see the misses below).
+in run 027 it wrote both again, the ECO revision from its new layout
+(commit 293b60f, ``HANDOFF PASS``, 22 files each, tree clean).
 
 ===================== =====================================================================
 File                  Contents
@@ -232,20 +237,13 @@ fail on it.
 Misses that stand
 -----------------
 
-The base revision has none: both levels give SIGNOFF PASS (the partition in
-run 020, 29 checks; the top in run 022, 29 checks), and flat timing across
-both levels passes (func setup +2.3 ps at SS, hold +3.5 ps at FF, run 022).
-These are the misses of the ECO revision, from sign-off's pending list
-(runs 024 and 025):
-
-====================================== ======================================== =========
-Item                                   Figure                                   Limit
-====================================== ======================================== =========
-Cells added or moved, ECO partition    302 (302 added, 0 moved)                 250
-ECO top: levels                        the ECO partition's sign-off fails;      PASS
-                                       every other check passes
-====================================== ======================================== =========
-
-Setup (+4.6 ps at SS), hold (+6.3 ps at FF), the frozen placement, pins and
-clock tree, slew, DRC, LVS, IR drop and equivalence with the synthesized ECO
-RTL pass in the ECO partition (run 025).
+Neither revision has a miss: every level gives SIGNOFF PASS, and signoff/pending
+is empty. In the base revision flat timing across both levels passes (func
+setup +2.3 ps at SS, hold +3.5 ps at FF, run 026). The ECO partition adds 244
+cells and moves none, within the 250 that the requirements allow (run 027), and
+its setup slack is +6.6 ps at SS and its hold slack +7.4 ps at FF. The ECO
+top's timing is the base top's: setup +19.9 ps at SS and hold +3.5 ps at FF.
+The project's own checks that read layouts (reset X on the stitched netlists,
+scan shift, flat timing, targets) pass on both revisions. Flat timing leaves
+little room on a PE input register of port 1: func setup +2.3 ps at SS in the
+base revision (run 026) and +1.4 ps in the ECO revision (run 027).

@@ -142,5 +142,30 @@ In the same tree, ``signoff run --release`` gave SIGNOFF PASS for
 commit 5a086c2) and ``mshr_bank-eco`` (30 checks, commit 8614687). The base
 levels' files were those of run 026.
 
+``signoff run signoff/purchasel_mshr_eco.toml --release`` then gave SIGNOFF
+PASS with 31 checks (commit 293b60f).
+
+Own checks, netlist bench and hand-off
+--------------------------------------
+
+``make own-checks-eco`` ran the own checks that read layouts on the ECO
+revision: RESET XCHECK PASS on the stitched netlists, SCAN SHIFT PASS (52
+chains of 461 to 465 flops), CHECK TARGETS PASS (IR drop 2.28% in all, skew
+across the partition pins at most +54.0 ps against 55.6) and FLAT TIMING
+PASS::
+
+   func   slow  setup         1.4          0.0  PASS
+   func   fast  hold          3.5          0.0  PASS
+
+The worst setup endpoint is the PE input register of the base revision's
+flat timing (``g_port[1].u_buffer.entry0[53]``), 0.9 ps later than there.
+``make eco-netlist-test`` passed all thirteen ECO runs on the new partition's
+netlist with the RTL's figures, and ``make eco-netlist-test-case`` failed on
+the base netlist, as it must. ``make handoff`` wrote both revisions at commit
+293b60f on a clean tree (``HANDOFF PASS``, 22 files each).
+
+Not run: ``make signoff`` from a new clone at the release commit. The base
+revision's build is that of run 026's clean clone, whose stamps held.
+
 The partition, placed (left) and routed (right), is in
 ``runs/027-bank-eco.png``.

@@ -9,16 +9,15 @@ crossbars between them.
 
 ![The top of run 022, placed (left) and routed (right)](runs/022-top-closure.png)
 
-**Status: the base revision is signed off; the ECO revision is not.** The partition `mshr_bank` gives SIGNOFF
-PASS with 29 checks on the layout of run 013 (signed off again in run 020, commit 4965f7c). The top
-`purchasel_mshr` gives SIGNOFF PASS with 29 checks on the layout of its closure round (run 022, commit
-a7e2099), which reads that partition sign-off. The own checks pass on the same layouts: RESET XCHECK, SCAN
-SHIFT, FLAT TIMING and CHECK TARGETS. `make -j 2 signoff` from a clean clone gave the same base-revision
-figures as the table of targets, and the same own-check results (run 026, commits 0dcfde2 to e9e5a68). The ECO
-revision's partition passes every sign-off check but its size goal: 302 cells added against the 250 that the
-requirements allow (run 025), so it is not signed off. The ECO top, the base top around it, passes 29 checks
-and cannot pass its levels check while the partition fails (run 025). Release 1.0 is not made. Figures name
-their run; runs/runs.rst has them all.
+**Status: release 1.0. Both revisions are signed off at both levels.** The partition `mshr_bank` gives
+SIGNOFF PASS with 29 checks on the layout of run 013, and the top `purchasel_mshr` with 30 checks on the
+layout of its closure round (run 022), both built again from a clean clone in run 026 with the same figures.
+The ECO revision is the scripted edit of the routed base partition and the base top around it: its partition
+gives SIGNOFF PASS with 30 checks, 244 cells added and none moved against the 250 that the requirements
+allow, and its top with 30 checks (run 027). Every one of the four passes `signoff run --release` (run 027).
+The own checks pass on the base layouts: RESET XCHECK, SCAN SHIFT, FLAT TIMING and CHECK TARGETS (run 026),
+and those that read layouts pass on the ECO revision's (`make own-checks-eco`, run 027).
+Figures name their run; runs/runs.rst has them all.
 
 ## RTL freeze
 
@@ -54,8 +53,8 @@ its commit. The ECO revision is kept apart as a patch in eco/ and does not touch
 | Scan chains | at most 500 flops a chain, balanced | 52 chains of 461 to 465 flops (24,100 flops), all flushed: SCAN SHIFT PASS | 022, `make scan-shift` |
 | Coverage, mutants | 90%; 85% and 70% | pass at both levels | 020, 022, 026 |
 | Channel between partitions | at most 10 um | 5.4 um | 022, `make check-targets` |
-| ECO revision, partition | SIGNOFF PASS, at most 250 cells added or moved | routed, 0 violations; setup +4.6 ps, hold +6.3 ps; 302 cells added, 0 moved, 5 resized, 40 removed: only the size goal fails (SIGNOFF FAIL) | 025 |
-| ECO revision, top | SIGNOFF PASS | the base top around the ECO partition, 0 cells changed: 29 pass, `levels` open on the partition's size goal (SIGNOFF OPEN); setup +19.9 ps, hold +3.5 ps, power 183.13 mW | 025 |
+| ECO revision, partition | SIGNOFF PASS, at most 250 cells added or moved | SIGNOFF PASS; routed, 0 violations; setup +6.6 ps, hold +7.4 ps; 244 cells added, 0 moved, 2 resized, 26 removed (302 added in run 025) | 027 |
+| ECO revision, top | SIGNOFF PASS | SIGNOFF PASS; the base top around the ECO partition, 0 cells changed; setup +19.9 ps, hold +3.5 ps, power 183.16 mW, IR drop 1.42% | 027 |
 
 `ENTRIES` is 32. The partition comes within 3% of its planned 21,000 cells at 32 entries. The top is about 80%
 above its 18,000-cell estimate, mostly in the 16 port buffers (1,712 flops) and the four drain skids (1,700
@@ -63,52 +62,50 @@ flops), which the specification sizes by their credit loops.
 
 ## Release
 
-Release 1.0 is not made: it needs both revisions to pass, and the ECO revision does not (see Open). The
-base revision passes the release bars. In run 022 (commit a7e2099, in a clone with run 020's build):
-`signoff run signoff/mshr_bank.toml --release` gives SIGNOFF PASS (29 checks) and
-`signoff run signoff/purchasel_mshr.toml --release` gives SIGNOFF PASS (30 checks, the record among
-them), the own checks pass, and `make handoff` writes both revisions' 22 files each, with manifests
-written again at commit 1a7d050 on a clean tree (HANDOFF PASS). The ECO revision's files were written
-again from run 025's layout at commit e9e5a68 (HANDOFF PASS, 22 files); they come from a layout that is
-not signed off. `make signoff` from a clean clone reproduced the figures of both revisions (run 026).
+Release 1.0 is the commit that brings this section. Its design, flow and sign-off files are those of
+commits 2af62e2 to 293b60f, which the runs below judged; the commits since changed only documents and
+the scripts of the own checks. Every level of both revisions gives SIGNOFF PASS with `--release`, on the layouts of the clean build of run
+026 and, for the ECO revision, of run 027, built in the same tree:
+
+| Level | Command | Verdict | Run, commit |
+|---|---|---|---|
+| `mshr_bank` | `signoff run signoff/mshr_bank.toml --release` | SIGNOFF PASS, 29 checks | 027, 2af62e2 |
+| `purchasel_mshr` | `signoff run signoff/purchasel_mshr.toml --release` | SIGNOFF PASS, 30 checks | 027, 5a086c2 |
+| `mshr_bank-eco` | `signoff run signoff/mshr_bank_eco.toml --release` | SIGNOFF PASS, 30 checks | 027, 8614687 |
+| `purchasel_mshr-eco` | `signoff run signoff/purchasel_mshr_eco.toml --release` | SIGNOFF PASS, 31 checks | 027, 293b60f |
+
+Commits after 2af62e2 changed no file of the base revision's build or sign-off. `make signoff` from a
+clean clone built and signed off the base revision with the figures of the table of targets (run 026); its
+ECO chain then ran again in the same tree with `make signoff-eco` when the edit changed (run 027), and the
+content stamps restarted no stage of the base revision. `make signoff SIGNOFF_RELEASE=1` runs every
+sign-off with `--release`. The whole of `make signoff` was not run again from a new clone at the release
+commit. `make handoff` wrote both revisions from these layouts (HANDOFF PASS, 22 files each, commit
+293b60f on a clean tree). signoff/pending is empty.
 
 ## Open
 
-- The ECO revision (signoff/pending). Its partition (run 025) is the edit on the routed base, with every
-  net routed again, and a sizing round that keeps every base cell in place: setup +4.6 ps and hold
-  +6.3 ps, frozen placement, pins and clock tree unchanged, DRC, LVS, equivalence with the synthesized ECO
-  RTL, the bench, gatesim, coverage and mutants pass. The size goal fails: 302 cells added against 250.
-  The edit's new logic is 124 cells; copies of routed gates that read `filled_q` (57), inverters (54)
-  and copied cones of the sequencer's next state (59) make up the rest. Run 023's edit missed the same
-  goal with 342 and setup by 233.7 ps. The ECO top (run 025) is the base top's closed layout around the
-  ECO partition's GDS and views, which keep the base's pins and abstract: 29 checks pass, 0 cells change
-  at the top, and only `levels` stays open, on the ECO partition's size goal.
-- Release 1.0 is not made, since the ECO revision does not pass. `signoff run --release` passes for the
-  base revision at both levels (run 022); it was not run on the ECO revision, whose sign-off fails.
-- `late_merge`, the ECO's own bench run, runs on the ECO RTL (`make eco-test`), in sign-off's coverage
-  and mutants as an extra bench, and on the ECO partition's routed netlist of run 025 in all four banks
-  (`make eco-netlist-test`, NETLIST BENCH PASS; on the base netlist it fails, as it must). On the netlist
-  only `late_merge` with seed 1 was run, with delay-free cell models from the kit's Liberty. The
-  throughput figures of the ECO revision come from sign-off's bench on its RTL at both levels.
+- The ECO partition meets its size goal with 6 cells to spare: 244 added (237 by the edit, 7 hold buffers of
+  its repair round) and none moved, against 250 (run 027). Counted as added or resized, it comes to 246.
+  Its setup slack is +6.6 ps. Runs 023 and 025 missed the goal with 342 and 302 cells; runs/027-eco-size.rst
+  has what changed.
+- The ECO revision's bench runs on the ECO partition's routed netlist in all four banks (`make
+  eco-netlist-test`, all thirteen runs with the RTL's figures, NETLIST BENCH PASS on run 027's partition),
+  with seed 1 only and with delay-free cell models from the kit's Liberty.
 - Flat timing passes with little room: its worst func setup path, a PE input register at +2.3 ps, reads
   +19.9 ps or better in sign-off. The cause, seen in a probe run of the flat session: the port budgets
   count from the register nearest the mean clock arrival, and flat timing takes that mean over the
   partitions' registers too. Its reference pin is `u_bank3/u_sequencer.g_slot[0].g_half[1].half_q[68]`
   at 510.0 ps at SS; sign-off's is the top register `g_drain[2].u_skid.g_slot[1].row[51]` at 489.0 ps, so
-  every input arrives 21 ps later in flat timing. The check was left as it is.
-- `make signoff` from a clean clone (run 026) gave SIGNOFF PASS at both base levels and passed the own checks,
-  with the figures of runs 013 and 022. Its ECO chain stopped on an ordering fault of `make -j 2` in the
-  ECO round's finishing step (fixed: every ORFS call runs with `-j 1`); `make signoff-eco` then rebuilt the
-  ECO revision in the same tree with run 025's figures (sign-off's record check equal at both levels):
-  SIGNOFF OPEN at both ECO levels, on the partition's size goal.
+  every input arrives 21 ps later in flat timing. The check was left as it is. On the ECO revision the same
+  register reads +1.4 ps (run 027).
 - The partition trunk reaches the partition clock pins 15 ps after its target (run 020), and the skew
   across the partition pins is up to +52.1 ps against 55.6 (run 022).
 - The router's first passes in an incremental route flag about 240 spacing violations at clock wires
   that the round did not touch, which later passes clear; in run 021 they did not clear. A route of every
   net from its guide (`ECO_REROUTE=all`) avoids them and the DRT-1231 stops, at the cost of a full route.
 - The edit's generator converges in one round from its committed counterexamples
-  (`eco/counterexamples.json`). From run 021's seed it took six rounds on the current patch (run 025);
-  from none it had not converged after seven rounds (run 021).
+  (`eco/counterexamples.json`), on run 025's patch and on run 027's. From run 021's seed it took six rounds
+  (run 025); from none it had not converged after seven rounds (run 021).
 - `duplicates` lists three pairs in older new code: two inside `eco/edit.py` and `eco/netlist.py`, and
   the bank and top sessions of `mk/handoff.mk`.
 - Mutant survivors that no port can reach are listed with their reasons in tb/README.rst.
@@ -127,11 +124,12 @@ not signed off. `make signoff` from a clean clone reproduced the figures of both
 | `make layout-bank-eco`, `make layout-top-eco` | the ECO revision's partition from the routed base partition in two rounds, and the base top around it |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF per corner and SDC per mode of both levels of one revision (`HANDOFF_REVISION`, base or eco) in build/handoff/REVISION with a manifest, from finished results only |
 | `make eco-round` | a routed ECO round on a level's routed layout into an ORFS variant of its own (`ECO_LEVEL`, `ECO_VARIANT`, `ECO_ROUND_EDIT`) |
-| `make eco-netlist-test` | the ECO run `late_merge` on the ECO partition's routed netlist; `make eco-netlist-test-case` must fail on the base netlist |
+| `make eco-netlist-test` | every ECO bench run on the ECO partition's routed netlist, with the RTL's figures; `make eco-netlist-test-case` must fail on the base netlist |
 | `make eco-edit-check` | the ECO revision's edit on the routed partition and its equivalence proof; `make eco-edit-fault` must fail |
 | `make derate-report` | the derate on the unshared clock paths of the top's worst setup paths |
 | `make pictures` | each level's final placement and routing side by side |
 | `make own-checks` | the project's own checks: reset X run, scan shift, flat timing, targets, floorplan |
+| `make own-checks-eco` | the own checks that read layouts, on the ECO revision: reset X on the stitched netlists, scan shift, flat timing, targets |
 
 The project needs these tools, all on the machine: `signoff` (the project's sign-off: only its SIGNOFF PASS
 is signed off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenSTA, Verilator, Icarus
