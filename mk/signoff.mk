@@ -110,10 +110,13 @@ signoff-base: layout-top-closed
 signoff-eco: layout-top-eco
 	$(call signoff-level,mshr_bank_eco,mshr_bank-eco)
 	$(call signoff-level,purchasel_mshr_eco,purchasel_mshr-eco)
+	@rm -f $(SIGNOFF_VERDICTS)/own-checks-eco
+	@$(MAKE) --no-print-directory own-checks-eco && echo PASS > $(SIGNOFF_VERDICTS)/own-checks-eco \
+	  || echo FAIL > $(SIGNOFF_VERDICTS)/own-checks-eco
 
 signoff: signoff-base signoff-eco
 	@failed=""; \
-	for name in mshr_bank purchasel_mshr mshr_bank-eco purchasel_mshr-eco own-checks; do \
+	for name in mshr_bank purchasel_mshr mshr_bank-eco purchasel_mshr-eco own-checks own-checks-eco; do \
 	  verdict=$$(cat $(SIGNOFF_VERDICTS)/$$name 2>/dev/null || echo "no verdict"); \
 	  echo "$$name: $$verdict"; \
 	  [ "$$verdict" = PASS ] || failed="$$failed $$name"; \

@@ -119,7 +119,7 @@ commit. `make handoff` wrote both revisions from these layouts (HANDOFF PASS, 22
 | `make trace-match` | the bench on the base and the restructured lookup, port traces compared cycle for cycle |
 | `make model` | the Murphi models of the protocol and the lookup pipeline (about 8 minutes, outside CI) |
 | `make place-bank`, `make place-top` | the flow of each level through detailed placement |
-| `make signoff` | both revisions of every level from a clean checkout to GDS (the top's closure round and the ECO rounds included), then sign-off of all four and the own checks (hours); with `-j 2` the base revision's sign-off and own checks run while the ECO rounds route |
+| `make signoff` | both revisions of every level from a clean checkout to GDS (the top's closure round and the ECO rounds included), then sign-off of all four and the own checks of both revisions (hours); with `-j 2` the base revision's sign-off and own checks run while the ECO rounds route; `SIGNOFF_RELEASE=1` adds `--release` |
 | `make layout-top-closed` | the top's closure round on its routed layout (variant closure, the base top) |
 | `make layout-bank-eco`, `make layout-top-eco` | the ECO revision's partition from the routed base partition in two rounds, and the base top around it |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF per corner and SDC per mode of both levels of one revision (`HANDOFF_REVISION`, base or eco) in build/handoff/REVISION with a manifest, from finished results only |
