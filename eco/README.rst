@@ -117,6 +117,11 @@ merge and park qualifiers while keeping ``filled_q`` elsewhere, 32 are
 inverters, and 40 are copies of the ECO netlist's cones for the sequencer's
 slot counts and row registers. Round 2 added 7 hold buffers.
 
+The ECO top is the base top's closed layout around the ECO partition, whose
+pins and abstract are the base's. Its sign-off counts 0 cells added,
+removed, resized or moved and 0 nets rerouted (run 027), and it gives SIGNOFF
+PASS with the base top's timing.
+
 Three changes to the edit brought it from 294 cells (run 025) to 237:
 
 * The patch reads each register in the polarity of its flop, which has only
