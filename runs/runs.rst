@@ -279,3 +279,12 @@ in this folder under its number.
      - 0
      - DRC and LVS pass; IR 1.42%
      - 0 cells added, moved or resized at the top
+   * - 028
+     - mshr_bank, ECO revision, from a clean clone (commit 53654fe)
+     - routed, GDS, sign-off whole: SIGNOFF PASS (30)
+     - +6.6
+     - 0
+     - +7.4 (FF)
+     - 0
+     - DRC and LVS pass, 0 router violations; IR 0.86%
+     - the same figures as run 027

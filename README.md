@@ -53,7 +53,7 @@ its commit. The ECO revision is kept apart as a patch in eco/ and does not touch
 | Scan chains | at most 500 flops a chain, balanced | 52 chains of 461 to 465 flops (24,100 flops), all flushed: SCAN SHIFT PASS | 022, `make scan-shift` |
 | Coverage, mutants | 90%; 85% and 70% | pass at both levels | 020, 022, 026 |
 | Channel between partitions | at most 10 um | 5.4 um | 022, `make check-targets` |
-| ECO revision, partition | SIGNOFF PASS, at most 250 cells added or moved | SIGNOFF PASS; routed, 0 violations; setup +6.6 ps, hold +7.4 ps; 244 cells added, 0 moved, 2 resized, 26 removed (302 added in run 025) | 027 |
+| ECO revision, partition | SIGNOFF PASS, at most 250 cells added or moved | SIGNOFF PASS; routed, 0 violations; setup +6.6 ps, hold +7.4 ps; 244 cells added, 0 moved, 2 resized, 26 removed (302 added in run 025) | 027, 028 |
 | ECO revision, top | SIGNOFF PASS | SIGNOFF PASS; the base top around the ECO partition, 0 cells changed; setup +19.9 ps, hold +3.5 ps, power 183.16 mW, IR drop 1.42% | 027 |
 
 `ENTRIES` is 32. The partition comes within 3% of its planned 21,000 cells at 32 entries. The top is about 80%
@@ -77,9 +77,11 @@ the scripts of the own checks. Every level of both revisions gives SIGNOFF PASS 
 Commits after 2af62e2 changed no file of the base revision's build or sign-off. `make signoff` from a
 clean clone built and signed off the base revision with the figures of the table of targets (run 026); its
 ECO chain then ran again in the same tree with `make signoff-eco` when the edit changed (run 027), and the
-content stamps restarted no stage of the base revision. `make signoff SIGNOFF_RELEASE=1` runs every
-sign-off with `--release`. The whole of `make signoff` was not run again from a new clone at the release
-commit. `make handoff` wrote both revisions from these layouts (HANDOFF PASS, 22 files each, commit
+content stamps restarted no stage of the base revision. A fresh clone of commit 53654fe then built the
+ECO partition from synthesis of the base with `make layout-bank-eco` and gave SIGNOFF PASS with every
+figure of run 027 (run 028). `make signoff SIGNOFF_RELEASE=1` runs every sign-off with `--release`. The
+whole of `make signoff` was not run again from a new clone at the release commit: the top's build, closure
+round and ECO top were last built from a clean clone in runs 026 and 027. `make handoff` wrote both revisions from these layouts (HANDOFF PASS, 22 files each, commit
 293b60f on a clean tree). signoff/pending is empty.
 
 ## Open
