@@ -63,9 +63,10 @@ flops), which the specification sizes by their credit loops.
 ## Release
 
 Release 1.0 is the commit that brings this section. Its design, flow and sign-off files are those of
-commits 2af62e2 to 293b60f, which the runs below judged; the commits since changed only documents and
-the scripts of the own checks. Every level of both revisions gives SIGNOFF PASS with `--release`, on the layouts of the clean build of run
-026 and, for the ECO revision, of run 027, built in the same tree:
+commits 2af62e2 to 293b60f, which the runs below judged. The commits since changed documents, the own
+checks' scripts, the summary of `make signoff` and a comment in `eco/edit.py`. Every level of both
+revisions gives SIGNOFF PASS with `--release`, on the layouts of the clean build of run 026 and, for the
+ECO revision, of run 027, built in the same tree:
 
 | Level | Command | Verdict | Run, commit |
 |---|---|---|---|
@@ -81,8 +82,9 @@ content stamps restarted no stage of the base revision. A fresh clone of commit 
 ECO partition from synthesis of the base with `make layout-bank-eco` and gave SIGNOFF PASS with every
 figure of run 027 (run 028). `make signoff SIGNOFF_RELEASE=1` runs every sign-off with `--release`. The
 whole of `make signoff` was not run again from a new clone at the release commit: the top's build, closure
-round and ECO top were last built from a clean clone in runs 026 and 027. `make handoff` wrote both revisions from these layouts (HANDOFF PASS, 22 files each, commit
-293b60f on a clean tree). signoff/pending is empty.
+round and ECO top were last built from a clean clone in runs 026 and 027. `make handoff` wrote both
+revisions from these layouts (HANDOFF PASS, 22 files each, commit 293b60f on a clean tree).
+signoff/pending is empty.
 
 ## Open
 
