@@ -18,7 +18,14 @@ layout-bank-ready:
 	$(MAKE) --no-print-directory layout-bank $(READY_BANK)
 
 # Write the table of the release-1.0 ECO's added and resized cells from its layouts
+# Each added cell's setup slack is read on sign-off's parasitics of the ECO partition.
+READY_FAST_SLACK = 50
+READY_ECO_PARASITICS = $(CURDIR)/build/signoff/mshr_bank_eco_ready_cells
 eco-ready-cells: layout-bank-eco
+	signoff run signoff/mshr_bank_eco.toml --only parasitics --out $(READY_ECO_PARASITICS)
 	READY_BASE_DB=$(FLOW_BANK_RESULTS)/6_final.odb READY_ECO_DB=$(ECO_BANK_RESULTS)/6_final.odb \
-	  READY_TABLE=$(READY_TABLE) openroad -no_init -no_splash -threads 1 -exit eco/ready_cells.tcl
-
+	  READY_SPEF=$(READY_ECO_PARASITICS)/parasitics/SS.spef READY_SDC=$(CURDIR)/constraints/mshr_bank.sdc \
+	  READY_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	  READY_MACRO_LIBS='$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeregfile_128x64.lib fakeram7_64x256.lib)' \
+	  READY_FAST_SLACK=$(READY_FAST_SLACK) READY_TABLE=$(READY_TABLE) \
+	  openroad -no_init -no_splash -threads 1 -exit eco/ready_cells.tcl
