@@ -147,34 +147,43 @@ check-targets-case:
 CHECKS_ALL = reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-layout scan-shift flat-timing check-targets
 CHECKS_CASES = reset-xcheck-case scan-shift-case flat-timing-case check-targets-case
 
-# The checks that read layouts, on the ECO revision's
-# Flat timing reads the ECO levels' sign-off outputs through a folder of links
-# named after the levels, so run make signoff-eco first. make own-checks-eco
-# builds or confirms the ECO layouts first; own-checks-eco-run checks what is built.
-ECO_CHECKS_DIR = $(CURDIR)/build/checks_eco
-ECO_CHECKS_RESULTS = $(CHECKS_RESULTS)/mshr_bank/eco/6_final.odb $(CHECKS_RESULTS)/purchasel_mshr/eco/6_final.odb
-ECO_CHECKS_SIGNOFF = $(ECO_CHECKS_DIR)/signoff
-ECO_CHECKS = CHECKS_DIR=$(ECO_CHECKS_DIR) SCAN_SHIFT_BANK_DB=$(word 1,$(ECO_CHECKS_RESULTS)) \
-  SCAN_SHIFT_TOP_DB=$(word 2,$(ECO_CHECKS_RESULTS)) CHECK_TARGETS_BANK_DB=$(word 1,$(ECO_CHECKS_RESULTS)) \
-  CHECK_TARGETS_TOP_DB=$(word 2,$(ECO_CHECKS_RESULTS)) CHECK_TARGETS_WORK=$(ECO_CHECKS_DIR)/targets \
-  FLAT_TIMING_WORK=$(ECO_CHECKS_DIR)/flat_timing FLAT_TIMING_SOURCE=signoff FLAT_TIMING_SIGNOFF_DIR=$(ECO_CHECKS_SIGNOFF)
-
-.PHONY: own-checks-eco own-checks-eco-run
+# The checks that read layouts, on another revision's layouts
+# Flat timing reads the revision's sign-off outputs through a folder of links named after the levels,
+# so its sign-offs run first. make own-checks-eco builds or confirms the ECO layouts first;
+# own-checks-eco-run checks what is built. own-checks-ready-run and own-checks-ready-eco-run do the
+# same for the two revisions of release 1.1.
+# $(1) name, $(2) partition variant, $(3) top variant, $(4) partition sign-off, $(5) top sign-off
+layout_checks = $(MAKE) --no-print-directory own-checks-layouts-run LAYOUT_CHECKS_NAME=$(1) \
+  LAYOUT_CHECKS_BANK=$(2) LAYOUT_CHECKS_TOP=$(3) LAYOUT_CHECKS_BANK_SIGNOFF=$(4) LAYOUT_CHECKS_TOP_SIGNOFF=$(5)
+LAYOUT_CHECKS_DIR = $(CURDIR)/build/checks_$(LAYOUT_CHECKS_NAME)
+LAYOUT_CHECKS_RESULTS = $(CHECKS_RESULTS)/mshr_bank/$(LAYOUT_CHECKS_BANK)/6_final.odb \
+  $(CHECKS_RESULTS)/purchasel_mshr/$(LAYOUT_CHECKS_TOP)/6_final.odb
+LAYOUT_CHECKS_SIGNOFF = $(LAYOUT_CHECKS_DIR)/signoff
+LAYOUT_CHECKS = CHECKS_DIR=$(LAYOUT_CHECKS_DIR) SCAN_SHIFT_BANK_DB=$(word 1,$(LAYOUT_CHECKS_RESULTS)) \
+  SCAN_SHIFT_TOP_DB=$(word 2,$(LAYOUT_CHECKS_RESULTS)) CHECK_TARGETS_BANK_DB=$(word 1,$(LAYOUT_CHECKS_RESULTS)) \
+  CHECK_TARGETS_TOP_DB=$(word 2,$(LAYOUT_CHECKS_RESULTS)) CHECK_TARGETS_WORK=$(LAYOUT_CHECKS_DIR)/targets \
+  FLAT_TIMING_WORK=$(LAYOUT_CHECKS_DIR)/flat_timing FLAT_TIMING_SOURCE=signoff FLAT_TIMING_SIGNOFF_DIR=$(LAYOUT_CHECKS_SIGNOFF)
+.PHONY: own-checks-eco own-checks-eco-run own-checks-ready-run own-checks-ready-eco-run own-checks-layouts-run
 own-checks-eco: layout-top-eco
 	@$(MAKE) --no-print-directory own-checks-eco-run
-
 own-checks-eco-run:
-	@for file in $(ECO_CHECKS_RESULTS); do test -s $$file || { echo "no ECO layout $$file"; echo "own-checks-eco FAIL"; exit 1; }; done
-	@rm -rf $(ECO_CHECKS_SIGNOFF) && mkdir -p $(ECO_CHECKS_SIGNOFF)
-	@ln -s $(CURDIR)/build/signoff/mshr_bank-eco $(ECO_CHECKS_SIGNOFF)/mshr_bank
-	@ln -s $(CURDIR)/build/signoff/purchasel_mshr-eco $(ECO_CHECKS_SIGNOFF)/purchasel_mshr
+	@$(call layout_checks,eco,eco,eco,mshr_bank-eco,purchasel_mshr-eco)
+own-checks-ready-run:
+	@$(call layout_checks,ready,ready,ready_closure,mshr_bank-ready,purchasel_mshr-ready)
+own-checks-ready-eco-run:
+	@$(call layout_checks,ready_eco,ready_eco,ready_eco,mshr_bank-ready_eco,purchasel_mshr-ready_eco)
+own-checks-layouts-run:
+	@for file in $(LAYOUT_CHECKS_RESULTS); do test -s $$file || { echo "no layout $$file"; echo "own-checks-$(LAYOUT_CHECKS_NAME) FAIL"; exit 1; }; done
+	@rm -rf $(LAYOUT_CHECKS_SIGNOFF) && mkdir -p $(LAYOUT_CHECKS_SIGNOFF)
+	@ln -s $(CURDIR)/build/signoff/$(LAYOUT_CHECKS_BANK_SIGNOFF) $(LAYOUT_CHECKS_SIGNOFF)/mshr_bank
+	@ln -s $(CURDIR)/build/signoff/$(LAYOUT_CHECKS_TOP_SIGNOFF) $(LAYOUT_CHECKS_SIGNOFF)/purchasel_mshr
 	@failed=""; \
 	for target in reset-xcheck-layout scan-shift flat-timing check-targets; do \
-	  echo "== $$target on the ECO revision"; \
-	  $(MAKE) --no-print-directory $$target $(ECO_CHECKS) || failed="$$failed $$target"; \
+	  echo "== $$target on the $(LAYOUT_CHECKS_NAME) revision"; \
+	  $(MAKE) --no-print-directory $$target $(LAYOUT_CHECKS) || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own-checks-eco FAIL:$$failed"; exit 1; fi; \
-	echo "own-checks-eco PASS"
+	if [ -n "$$failed" ]; then echo "own-checks-$(LAYOUT_CHECKS_NAME) FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks-$(LAYOUT_CHECKS_NAME) PASS"
 
 # The layouts are built or confirmed first; the -run targets check what is built. Flat timing reads
 # sign-off's extraction where it exists, so make signoff runs the checks after both sign-offs.

@@ -26,8 +26,10 @@ FLOW_TOP_VARIANT ?= base
 FLOW_BANK_SETTINGS ?=
 FLOW_BANK_PLACE_FILES ?=
 FLOW_BANK_CTS_FILES ?=
+FLOW_TOP_SETTINGS ?=
+FLOW_TOP_PLACE_FILES ?=
 FLOW_BANK = $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mshr_bank/config.mk FLOW_VARIANT=$(FLOW_BANK_VARIANT) $(FLOW_BANK_SETTINGS)
-FLOW_TOP = $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/purchasel_mshr/config.mk FLOW_VARIANT=$(FLOW_TOP_VARIANT)
+FLOW_TOP = $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/purchasel_mshr/config.mk FLOW_VARIANT=$(FLOW_TOP_VARIANT) $(FLOW_TOP_SETTINGS)
 FLOW_BANK_RESULTS = $(FLOW_WORK)/results/asap7/mshr_bank/$(FLOW_BANK_VARIANT)
 FLOW_TOP_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/$(FLOW_TOP_VARIANT)
 FLOW_COMMON = $(CURDIR)/flow/common
@@ -68,7 +70,7 @@ restart-top:
 .PHONY: restart-bank restart-top
 
 flow-bank-restarts = $(call flow-restarts,$(FLOW_BANK_RESULTS),$(CURDIR)/flow/mshr_bank,$(CURDIR)/constraints/mshr_bank.sdc,$(FLOW_BANK_PLACE_FILES),$(FLOW_BANK_CTS_FILES))
-flow-top-restarts = $(call flow-restarts,$(FLOW_TOP_RESULTS),$(CURDIR)/flow/purchasel_mshr,$(CURDIR)/constraints/purchasel_mshr.sdc)
+flow-top-restarts = $(call flow-restarts,$(FLOW_TOP_RESULTS),$(CURDIR)/flow/purchasel_mshr,$(CURDIR)/constraints/purchasel_mshr.sdc,$(FLOW_TOP_PLACE_FILES))
 
 .PHONY: synth-bank floorplan-bank place-bank cts-bank route-bank finish-bank ci-bank views-bank
 .PHONY: synth-top floorplan-top place-top
@@ -106,14 +108,14 @@ ci-bank:
 
 # Write the partition's abstract and timing views for the top
 # The views come from the bank with its clock tree until the routed one
-# exists.
+# exists. A variant's views may go to a folder of their own.
 FLOW_VIEW_SOURCE ?= 4_cts
-FLOW_BANK_VIEWS = $(FLOW_WORK)/mshr_bank/views
+FLOW_BANK_VIEWS ?= $(FLOW_WORK)/mshr_bank/views
 views-bank: $(FLOW_BANK_VIEWS)/mshr_bank.lef
 $(FLOW_BANK_RESULTS)/%.odb:
 	$(FLOW_BANK) $@
 $(FLOW_BANK_VIEWS)/mshr_bank.lef: $(FLOW_BANK_RESULTS)/$(FLOW_VIEW_SOURCE).odb
-	$(FLOW_BANK) views VIEW_SOURCE=$(FLOW_VIEW_SOURCE)
+	$(FLOW_BANK) views VIEW_SOURCE=$(FLOW_VIEW_SOURCE) VIEW_DIR=$(FLOW_BANK_VIEWS)
 
 # Top
 synth-top: views-bank

@@ -1,9 +1,10 @@
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
 
 # Revision and folders
-# Each revision's routed results sit in the ORFS variant of its name (base,
-# eco). The hand-off builds or confirms the revision's layouts and views
-# first, then only reads FLOW_WORK.
+# Each revision's routed results sit in the ORFS variant of its name: base
+# and eco for release 1.0, ready (the ECO-ready base) and ready_eco (its
+# metal-only ECO) for release 1.1. The hand-off builds or confirms the
+# revision's layouts and views first, then only reads FLOW_WORK.
 HANDOFF_REVISION ?= base
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_THREADS ?= $(FLOW_THREADS)
@@ -17,16 +18,22 @@ HANDOFF_BANK_RESULTS = $(FLOW_WORK)/results/asap7/mshr_bank/$(HANDOFF_REVISION)
 # Each revision's top layout
 HANDOFF_TOP_VARIANT_base = closure
 HANDOFF_TOP_VARIANT_eco = eco
+HANDOFF_TOP_VARIANT_ready = ready_closure
+HANDOFF_TOP_VARIANT_ready_eco = ready_eco
 HANDOFF_TOP_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/$(HANDOFF_TOP_VARIANT_$(HANDOFF_REVISION))
 
 # Partition views that each revision's top is built around
 HANDOFF_BANK_VIEWS_base = $(FLOW_WORK)/mshr_bank/views
 HANDOFF_BANK_VIEWS_eco = $(FLOW_WORK)/mshr_bank/views_eco
+HANDOFF_BANK_VIEWS_ready = $(FLOW_WORK)/mshr_bank/views_ready
+HANDOFF_BANK_VIEWS_ready_eco = $(FLOW_WORK)/mshr_bank/views_ready_eco
 HANDOFF_BANK_VIEWS ?= $(HANDOFF_BANK_VIEWS_$(HANDOFF_REVISION))
 
 # Targets that build each revision's layouts and partition views
 HANDOFF_LAYOUTS_base = views-final layout-top-closed
 HANDOFF_LAYOUTS_eco = views-eco layout-top-eco
+HANDOFF_LAYOUTS_ready = views-bank-ready layout-top-ready
+HANDOFF_LAYOUTS_ready_eco = views-bank-ready-eco layout-top-ready-eco
 
 # ORFS sessions on the finished results
 # RESULTS_DIR points at the finished results, which the sessions only read.
@@ -64,8 +71,8 @@ HANDOFF_INPUTS = $(addprefix $(HANDOFF_BANK_RESULTS)/,6_final.odb 6_final.gds 6_
   $(addprefix $(HANDOFF_TOP_RESULTS)/,6_final.odb 6_final.gds 6_final.v 6_final.spef)
 
 handoff-inputs: $(HANDOFF_LAYOUTS_$(HANDOFF_REVISION))
-	@case "$(HANDOFF_REVISION)" in base|eco) ;; \
-	  *) echo "HANDOFF FAIL: HANDOFF_REVISION is base or eco, not $(HANDOFF_REVISION)"; exit 1;; esac
+	@case "$(HANDOFF_REVISION)" in base|eco|ready|ready_eco) ;; \
+	  *) echo "HANDOFF FAIL: HANDOFF_REVISION is base, eco, ready or ready_eco, not $(HANDOFF_REVISION)"; exit 1;; esac
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
 	  [ -s $$file ] || { echo "handoff: missing $$file"; missing=1; }; \
 	done; \

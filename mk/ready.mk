@@ -29,3 +29,49 @@ eco-ready-cells: layout-bank-eco
 	  READY_MACRO_LIBS='$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeregfile_128x64.lib fakeram7_64x256.lib)' \
 	  READY_FAST_SLACK=$(READY_FAST_SLACK) READY_TABLE=$(READY_TABLE) \
 	  openroad -no_init -no_splash -threads 1 -exit eco/ready_cells.tcl
+
+# The ECO-ready partition's results and its views, which the ECO-ready top reads
+READY_BANK_RESULTS = $(FLOW_WORK)/results/asap7/mshr_bank/$(READY_VARIANT)
+READY_BANK_VIEWS = $(FLOW_WORK)/mshr_bank/views_$(READY_VARIANT)
+
+.PHONY: views-bank-ready layout-top-ready
+views-bank-ready: layout-bank-ready
+	$(MAKE) --no-print-directory views-final $(READY_BANK) FLOW_BANK_VIEWS=$(READY_BANK_VIEWS)
+
+# ECO-ready top: the base top's flow around the ECO-ready partition, with clusters of spare cells
+# placed after global placement (flow/purchasel_mshr/spares.tcl), routed, then closed by the base's
+# closure round in a variant of its own
+READY_TOP_CLOSURE = ready_closure
+READY_TOP = $(READY_BANK) FLOW_BANK_VIEWS=$(READY_BANK_VIEWS) FLOW_TOP_VARIANT=$(READY_VARIANT) \
+  FLOW_TOP_SETTINGS='BANK_VIEWS=$(READY_BANK_VIEWS) ADDITIONAL_GDS=$(READY_BANK_RESULTS)/6_final.gds POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/purchasel_mshr/place_ready.tcl' \
+  FLOW_TOP_PLACE_FILES='$(CURDIR)/flow/purchasel_mshr/place_ready.tcl $(CURDIR)/flow/purchasel_mshr/spares.tcl $(FLOW_COMMON)/spares.tcl' \
+  TOP_CLOSURE_VARIANT=$(READY_TOP_CLOSURE) TOP_SIGNOFF_CONFIG=purchasel_mshr_ready
+layout-top-ready: layout-bank-ready
+	$(MAKE) --no-print-directory layout-top-closed $(READY_TOP)
+
+# Sign-off of release 1.1: both levels of the ECO-ready base and of its metal-only ECO, then each
+# revision's own checks, in the order of make signoff (mk/signoff.mk). It becomes part of make signoff
+# once both revisions pass.
+.PHONY: signoff-1.1 signoff-ready signoff-ready-eco signoff-bank-ready signoff-top-ready
+.PHONY: signoff-bank-ready-eco signoff-top-ready-eco
+signoff-bank-ready: layout-bank-ready
+	$(call signoff-level,mshr_bank_ready,mshr_bank-ready)
+
+signoff-top-ready: layout-top-ready signoff-bank-ready
+	$(call signoff-level,purchasel_mshr_ready,purchasel_mshr-ready)
+
+signoff-ready: signoff-bank-ready signoff-top-ready
+	$(call signoff-checks,own-checks-ready-run,own-checks-ready)
+
+signoff-bank-ready-eco: layout-bank-ready-eco
+	$(call signoff-level,mshr_bank_ready_eco,mshr_bank-ready_eco)
+
+signoff-top-ready-eco: layout-top-ready-eco signoff-bank-ready-eco
+	$(call signoff-level,purchasel_mshr_ready_eco,purchasel_mshr-ready_eco)
+
+signoff-ready-eco: signoff-bank-ready-eco signoff-top-ready-eco
+	$(call signoff-checks,own-checks-ready-eco-run,own-checks-ready_eco)
+
+signoff-1.1: signoff-ready signoff-ready-eco
+	$(call signoff-summary,mshr_bank-ready purchasel_mshr-ready mshr_bank-ready_eco purchasel_mshr-ready_eco \
+	  own-checks-ready own-checks-ready_eco)

@@ -34,7 +34,7 @@ views-final: layout-bank
 	if [ -e $(FLOW_BANK_VIEWS)/mshr_bank.lef ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
 	  echo "views-final: the partition's final layout is unchanged, its views stand"; \
 	else \
-	  $(FLOW_BANK) views VIEW_SOURCE=6_final && echo $$hash > $$stamp; \
+	  $(FLOW_BANK) views VIEW_SOURCE=6_final VIEW_DIR=$(FLOW_BANK_VIEWS) && echo $$hash > $$stamp; \
 	fi
 
 # Build the top around the final partition views
@@ -53,8 +53,11 @@ layout-top: views-final
 # point four times in a row, each on a net the round had not touched
 # (response RAM inputs and one scan enable), and the round stopped after
 # 1 h 47 min; a route of every net computes every pin's access afresh.
-TOP_BASE_SIGNOFF = $(CURDIR)/build/signoff/purchasel_mshr_base
-TOP_CLOSURE_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/closure
+# A variant of the top names its closure variant and its sign-off file.
+TOP_CLOSURE_VARIANT ?= closure
+TOP_SIGNOFF_CONFIG ?= purchasel_mshr
+TOP_BASE_SIGNOFF = $(CURDIR)/build/signoff/purchasel_mshr_$(FLOW_TOP_VARIANT)
+TOP_CLOSURE_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/$(TOP_CLOSURE_VARIANT)
 # The round repairs on sign-off's parasitics of the routed top, then routes
 # every net again from its guide, which moves slack and slew by a few ps;
 # the margins leave room for that and for flat timing, which read a PE
@@ -70,10 +73,11 @@ layout-top-closed: layout-top
 	  echo "layout-top-closed: the routed top and the round are unchanged, the closed layout stands"; \
 	else \
 	  rm -f $$stamp && \
-	  signoff run signoff/purchasel_mshr.toml --only parasitics -D layout=$(FLOW_TOP_VARIANT) \
+	  signoff run signoff/$(TOP_SIGNOFF_CONFIG).toml --only parasitics -D layout=$(FLOW_TOP_VARIANT) \
 	    --out $(TOP_BASE_SIGNOFF) && \
 	  $(MAKE) --no-print-directory eco-round ECO_LEVEL=purchasel_mshr ECO_SOURCE_VARIANT=$(FLOW_TOP_VARIANT) \
-	    ECO_VARIANT=closure ECO_PARASITICS=$(TOP_BASE_SIGNOFF)/parasitics ECO_REPAIR_CLOCK=0 \
+	    ECO_VARIANT=$(TOP_CLOSURE_VARIANT) ECO_PARASITICS=$(TOP_BASE_SIGNOFF)/parasitics ECO_REPAIR_CLOCK=0 \
+	    $(FLOW_TOP_SETTINGS) \
 	    ECO_SETUP_MARGIN=$(TOP_CLOSURE_SETUP_MARGIN) ECO_SLEW_MARGIN=$(TOP_CLOSURE_SLEW_MARGIN) \
 	    ECO_REPAIR_DESIGN=size ECO_SETUP_SIZING=1 \
 	    ECO_REROUTE=all && \
@@ -129,15 +133,21 @@ signoff-top-eco: layout-top-eco signoff-bank-eco
 signoff-eco: signoff-bank-eco signoff-top-eco
 	$(call signoff-checks,own-checks-eco-run,own-checks-eco)
 
-signoff: signoff-base signoff-eco
+# Summarize the kept verdicts: every one must be PASS
+# $(1) verdict names
+define signoff-summary
 	@failed=""; \
-	for name in mshr_bank purchasel_mshr mshr_bank-eco purchasel_mshr-eco own-checks own-checks-eco; do \
+	for name in $(1); do \
 	  verdict=$$(cat $(SIGNOFF_VERDICTS)/$$name 2>/dev/null || echo "no verdict"); \
 	  echo "$$name: $$verdict"; \
 	  [ "$$verdict" = PASS ] || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF RUN FAIL:$$failed"; exit 1; fi; \
 	echo "SIGNOFF RUN DONE: every level gives SIGNOFF PASS and the own checks pass"
+endef
+
+signoff: signoff-base signoff-eco
+	$(call signoff-summary,mshr_bank purchasel_mshr mshr_bank-eco purchasel_mshr-eco own-checks own-checks-eco)
 
 # Write the bump feed points of the top grid into the top's sign-off file
 .PHONY: bump-sources

@@ -59,7 +59,7 @@ def quoted(value):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--revision", required=True, choices=["base", "eco"])
+    parser.add_argument("--revision", required=True, choices=["base", "eco", "ready", "ready_eco"])
     parser.add_argument("--flow-work", required=True, type=Path)
     parser.add_argument("--bank-views", required=True, type=Path)
     parser.add_argument("--top-variant", help="ORFS variant of the top's final layout (default: the revision)")
