@@ -88,14 +88,7 @@ layout-bank-ready-eco: layout-bank-ready eco-synth eco-edit-ready-check
 READY_ECO_BANK_VIEWS = $(FLOW_WORK)/mshr_bank/views_ready_eco
 .PHONY: views-bank-ready-eco layout-top-ready-eco
 views-bank-ready-eco: layout-bank-ready-eco
-	@stamp=$(READY_ECO_BANK_VIEWS)/6_final.sha256; \
-	hash=$$(sha256sum < $(READY_ECO_RESULTS)/6_final.odb | cut -d ' ' -f 1); \
-	if [ -e $(READY_ECO_BANK_VIEWS)/mshr_bank.lef ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
-	  echo "views-bank-ready-eco: the metal-only ECO partition is unchanged, its views stand"; \
-	else \
-	  $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mshr_bank/config.mk FLOW_VARIANT=ready_eco \
-	    views VIEW_SOURCE=6_final VIEW_DIR=$(READY_ECO_BANK_VIEWS) && echo $$hash > $$stamp; \
-	fi
+	$(call flow-views,$(READY_ECO_RESULTS),$(READY_ECO_BANK_VIEWS),$(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mshr_bank/config.mk FLOW_VARIANT=ready_eco,views-bank-ready-eco)
 
 # The ECO top of release 1.1: the ECO-ready top's closed layout around the metal-only ECO partition
 # As in release 1.0, the requirements freeze the top for the ECO and the partition keeps its pins and
@@ -106,15 +99,4 @@ READY_ECO_TOP_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/ready_eco
 READY_ECO_TOP_FLOW = $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/purchasel_mshr/config.mk FLOW_VARIANT=ready_eco \
   BANK_VIEWS=$(READY_ECO_BANK_VIEWS) ADDITIONAL_GDS=$(READY_ECO_RESULTS)/6_final.gds
 layout-top-ready-eco: layout-top-ready views-bank-ready-eco
-	@stamp=$(READY_ECO_TOP_RESULTS)/6_final.inputs; \
-	hash=$$(cat $(READY_TOP_CLOSURE_RESULTS)/6_1_fill.odb $(READY_ECO_RESULTS)/6_final.gds $(READY_ECO_BANK_VIEWS)/6_final.sha256 \
-	  | sha256sum | cut -d ' ' -f 1); \
-	if [ -s $(READY_ECO_TOP_RESULTS)/6_final.gds ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
-	  echo "layout-top-ready-eco: the closed ECO-ready top and the ECO partition are unchanged, the ECO top stands"; \
-	else \
-	  rm -f $$stamp && mkdir -p $(READY_ECO_TOP_RESULTS) && rm -f $(READY_ECO_TOP_RESULTS)/6_* && \
-	  cp $(READY_TOP_CLOSURE_RESULTS)/6_1_fill.odb $(READY_TOP_CLOSURE_RESULTS)/6_1_fill.sdc \
-	    $(READY_TOP_CLOSURE_RESULTS)/5_route.sdc $(READY_ECO_TOP_RESULTS)/ && \
-	  $(READY_ECO_TOP_FLOW) do-6_final.sdc do-6_report do-gds && \
-	  echo $$hash > $$stamp; \
-	fi
+	$(call eco-top-layout,$(READY_TOP_CLOSURE_RESULTS),$(READY_ECO_TOP_RESULTS),$(READY_ECO_RESULTS),$(READY_ECO_BANK_VIEWS),$(READY_ECO_TOP_FLOW),layout-top-ready-eco)

@@ -75,3 +75,23 @@ signoff-ready-eco: signoff-bank-ready-eco signoff-top-ready-eco
 signoff-1.1: signoff-ready signoff-ready-eco
 	$(call signoff-summary,mshr_bank-ready purchasel_mshr-ready mshr_bank-ready_eco purchasel_mshr-ready_eco \
 	  own-checks-ready own-checks-ready_eco)
+
+# List the spare and ECO-ready cells of release 1.1's layouts, with their places and use
+# The tables go to build/spares; doc/spare_cells.rst, which the integration notes cite, is written
+# from the metal-only ECO revision's layouts, where the cells stand as in the ECO-ready base.
+SPARE_DIR = $(CURDIR)/build/spares
+SPARE_LAYOUTS = mshr_bank:ready mshr_bank:ready_eco purchasel_mshr:$(READY_TOP_CLOSURE) purchasel_mshr:ready_eco
+.PHONY: spare-cells
+spare-cells:
+	@mkdir -p $(SPARE_DIR)
+	@for layout in $(SPARE_LAYOUTS); do \
+	  level=$${layout%%:*}; variant=$${layout##*:}; \
+	  db=$(FLOW_WORK)/results/asap7/$$level/$$variant/6_final.odb; \
+	  test -s $$db || { echo "spare-cells: no layout $$db"; exit 1; }; \
+	  SPARE_DB=$$db SPARE_TABLE=$(SPARE_DIR)/$${level}_$$variant.tsv SPARE_LABEL="$$level $$variant" \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/spare_cells.tcl > $(SPARE_DIR)/$${level}_$$variant.log 2>&1 \
+	    || { tail -n 5 $(SPARE_DIR)/$${level}_$$variant.log; exit 1; }; \
+	  grep '^spare-cells [a-z_]* [a-z_]*:' $(SPARE_DIR)/$${level}_$$variant.log; \
+	done
+	python3 scripts/spare_cells_doc.py $(SPARE_DIR)/mshr_bank_ready_eco.log $(SPARE_DIR)/purchasel_mshr_ready_eco.log \
+	  > doc/spare_cells.rst

@@ -55,14 +55,7 @@ layout-bank-eco: layout-bank eco-synth eco-edit-check
 
 # The ECO partition's views, one corner a session, from its final layout
 views-eco: layout-bank-eco
-	@stamp=$(ECO_BANK_VIEWS)/6_final.sha256; \
-	hash=$$(sha256sum < $(ECO_BANK_RESULTS)/6_final.odb | cut -d ' ' -f 1); \
-	if [ -e $(ECO_BANK_VIEWS)/mshr_bank.lef ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
-	  echo "views-eco: the ECO partition's final layout is unchanged, its views stand"; \
-	else \
-	  $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mshr_bank/config.mk FLOW_VARIANT=eco \
-	    views VIEW_SOURCE=6_final VIEW_DIR=$(ECO_BANK_VIEWS) && echo $$hash > $$stamp; \
-	fi
+	$(call flow-views,$(ECO_BANK_RESULTS),$(ECO_BANK_VIEWS),$(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mshr_bank/config.mk FLOW_VARIANT=eco,views-eco)
 
 # The top: the base's closed layout around the ECO partition
 # The requirements freeze the top for the ECO, and the partition keeps its pins and outline, so the
@@ -70,16 +63,19 @@ views-eco: layout-bank-eco
 # partition's views and GDS.
 ECO_TOP_FLOW = $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/purchasel_mshr/config.mk FLOW_VARIANT=eco \
   BANK_VIEWS=$(ECO_BANK_VIEWS) ADDITIONAL_GDS=$(ECO_BANK_RESULTS)/6_final.gds
-layout-top-eco: layout-top-closed views-eco
-	@stamp=$(ECO_TOP_RESULTS)/6_final.inputs; \
-	hash=$$(cat $(TOP_CLOSURE_RESULTS)/6_1_fill.odb $(ECO_BANK_RESULTS)/6_final.gds $(ECO_BANK_VIEWS)/6_final.sha256 \
-	  | sha256sum | cut -d ' ' -f 1); \
-	if [ -s $(ECO_TOP_RESULTS)/6_final.gds ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
-	  echo "layout-top-eco: the closed top and the ECO partition are unchanged, the ECO top stands"; \
+# $(1) closed top's results, $(2) ECO top's results, $(3) ECO partition's results, $(4) its views,
+# $(5) ORFS call of the ECO top's variant, $(6) target name
+define eco-top-layout
+	@stamp=$(2)/6_final.inputs; \
+	hash=$$(cat $(1)/6_1_fill.odb $(3)/6_final.gds $(4)/6_final.sha256 | sha256sum | cut -d ' ' -f 1); \
+	if [ -s $(2)/6_final.gds ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "$(6): the closed top and the ECO partition are unchanged, the ECO top stands"; \
 	else \
-	  rm -f $$stamp && mkdir -p $(ECO_TOP_RESULTS) && rm -f $(ECO_TOP_RESULTS)/6_* && \
-	  cp $(TOP_CLOSURE_RESULTS)/6_1_fill.odb $(TOP_CLOSURE_RESULTS)/6_1_fill.sdc $(TOP_CLOSURE_RESULTS)/5_route.sdc \
-	    $(ECO_TOP_RESULTS)/ && \
-	  $(ECO_TOP_FLOW) do-6_final.sdc do-6_report do-gds && \
+	  rm -f $$stamp && mkdir -p $(2) && rm -f $(2)/6_* && \
+	  cp $(1)/6_1_fill.odb $(1)/6_1_fill.sdc $(1)/5_route.sdc $(2)/ && \
+	  $(5) do-6_final.sdc do-6_report do-gds && \
 	  echo $$hash > $$stamp; \
 	fi
+endef
+layout-top-eco: layout-top-closed views-eco
+	$(call eco-top-layout,$(TOP_CLOSURE_RESULTS),$(ECO_TOP_RESULTS),$(ECO_BANK_RESULTS),$(ECO_BANK_VIEWS),$(ECO_TOP_FLOW),layout-top-eco)

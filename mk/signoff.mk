@@ -28,14 +28,18 @@ layout-bank:
 # Write the partition's views from its final layout, one corner a session
 # The views are written again only when the final layout's content changed,
 # since newer views make ORFS start the top again from synthesis.
-views-final: layout-bank
-	@stamp=$(FLOW_BANK_VIEWS)/6_final.sha256; \
-	hash=$$(sha256sum < $(FLOW_BANK_RESULTS)/6_final.odb | cut -d ' ' -f 1); \
-	if [ -e $(FLOW_BANK_VIEWS)/mshr_bank.lef ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
-	  echo "views-final: the partition's final layout is unchanged, its views stand"; \
+# $(1) results folder, $(2) views folder, $(3) ORFS call of the partition's variant, $(4) target name
+define flow-views
+	@stamp=$(2)/6_final.sha256; \
+	hash=$$(sha256sum < $(1)/6_final.odb | cut -d ' ' -f 1); \
+	if [ -e $(2)/mshr_bank.lef ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "$(4): the partition's final layout is unchanged, its views stand"; \
 	else \
-	  $(FLOW_BANK) views VIEW_SOURCE=6_final VIEW_DIR=$(FLOW_BANK_VIEWS) && echo $$hash > $$stamp; \
+	  $(3) views VIEW_SOURCE=6_final VIEW_DIR=$(2) && echo $$hash > $$stamp; \
 	fi
+endef
+views-final: layout-bank
+	$(call flow-views,$(FLOW_BANK_RESULTS),$(FLOW_BANK_VIEWS),$(FLOW_BANK),views-final)
 
 # Build the top around the final partition views
 # The partition's GDS and views are read here, never written.
