@@ -35,3 +35,13 @@ gds-base-layers-case:
 	  $(GDS_BASE_CASE)/moved.box $(GDS_BASE_CASE)/case.log \
 	  || { echo "CASE FAIL: the check does not name the moved cell"; exit 1; }
 	@echo "CASE PASS: the check names the moved cell"
+
+# Release 1.1: the metal-only ECO revision against the ECO-ready base, at both levels
+# The top's GDS holds the partition's, so its comparison covers the partition's cells in every copy.
+.PHONY: gds-base-layers-1.1
+gds-base-layers-1.1:
+	$(MAKE) --no-print-directory gds-base-layers GDS_BASE_A=$(GDS_BASE_RESULTS)/ready/6_final.gds \
+	  GDS_BASE_B=$(GDS_BASE_RESULTS)/ready_eco/6_final.gds
+	$(MAKE) --no-print-directory gds-base-layers \
+	  GDS_BASE_A=$(CURDIR)/build/flow/results/asap7/purchasel_mshr/ready_closure/6_final.gds \
+	  GDS_BASE_B=$(CURDIR)/build/flow/results/asap7/purchasel_mshr/ready_eco/6_final.gds
