@@ -192,6 +192,57 @@ low, so it holds 0 in both modes. A fix that uses it joins it to a scan chain
 by metal: the chains are stitched to at most 480 flops, under the
 specification's 500.
 
+Top-level spare cells
+---------------------
+
+The release-1.0 ECO changes no cell of the top, so the ECO-ready top (variant
+``ready`` of ``purchasel_mshr``, ``make layout-top-ready``) holds spare cells
+only. Its placement hook (``flow/purchasel_mshr/place_ready.tcl``) runs the
+base's hook, then ``flow/purchasel_mshr/spares.tcl``, which places 21 clusters
+with the same procedures as the partition, each at a k-means centre of one
+unit's registers (the response buffers' RAMs are left out):
+
+=============================== ======== ===================================
+Unit                            Clusters Where
+=============================== ======== ===================================
+Port buffers (``g_port``)       4        the spine's west end, by the PE pins
+Bank request stages             2        the request crossbar
+Fan-out crossbar                2        between the response rows
+Drain skids                     3        along the spine
+Response buffers                4        the spine's west half, both rows
+Fill router                     3        the spine's east half
+Memory port                     2        the east end
+Configuration                   1        the east end
+=============================== ======== ===================================
+
+The top's logic is port and skid registers, round-robin arbiters and the
+crossbars' multiplexers, so its cluster differs from the partition's:
+
+=============== ====== ============================================
+Cell            Count  Use
+=============== ====== ============================================
+INVx1           2      polarity, and the select of a mux
+BUFx2           2      hold and repeaters
+NAND2x1         2      gating and decode
+NOR2x1          1      gating and decode
+AND2x2          1      an arbiter's grant term
+AOI21x1         1      qualifiers
+OAI22x1         1      a mux bit, the top's most common mux form
+AO22x1          1      a mux bit
+XNOR2x1         1      compares
+SDFHx1 (LVT)    2      new state bits
+=============== ====== ============================================
+
+That is 294 spare cells and 84 tie cells, 1.0% of the top's 29,543 logic cells
+(1.3% with the ties). Ties, the flops' clock and scan pins, and the chains
+follow the partition's rules above: every input on a TIELOx1 that takes at
+most eight pins within 10 um, spare flops on the top's clock net before the
+tree so that they are its sinks, D, SI and SE tied low until a fix joins them
+to a chain by metal (the top's chains are stitched to 480 flops at most).
+``make spare-cells`` lists every spare cell of both levels with its place and
+use, and writes the cluster table of the integration notes
+(``doc/spare_cells.rst``).
+
 Metal-only edit
 ---------------
 
