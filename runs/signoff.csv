@@ -50,6 +50,26 @@ mshr_bank-ready,setup_slack_ns,0.012264
 mshr_bank-ready,synth_cells,21530
 mshr_bank-ready,timed_endpoints,17886
 mshr_bank-ready,wire_length_um,163382
+mshr_bank-ready_eco,bench_cycles,1198
+mshr_bank-ready_eco,bench_fill_lines_per_cycle,0.5
+mshr_bank-ready_eco,bench_fill_words_per_cycle,8
+mshr_bank-ready_eco,bench_requests_per_cycle,4
+mshr_bank-ready_eco,cell_area_um2,3535.37
+mshr_bank-ready_eco,core_area_um2,9704.45
+mshr_bank-ready_eco,die_area_um2,9920.23
+mshr_bank-ready_eco,eco_cells_added,0
+mshr_bank-ready_eco,eco_cells_moved,0
+mshr_bank-ready_eco,eco_cells_removed,0
+mshr_bank-ready_eco,eco_cells_resized,0
+mshr_bank-ready_eco,excepted_endpoints,0
+mshr_bank-ready_eco,exceptions,2
+mshr_bank-ready_eco,hold_slack_ns,0.006314
+mshr_bank-ready_eco,period_ns,1.111
+mshr_bank-ready_eco,power_mw,19.3879
+mshr_bank-ready_eco,setup_slack_ns,0.015392
+mshr_bank-ready_eco,synth_cells,21364
+mshr_bank-ready_eco,timed_endpoints,17886
+mshr_bank-ready_eco,wire_length_um,166758
 purchasel_mshr,bench_cycles,1198
 purchasel_mshr,bench_fill_lines_per_cycle,0.5
 purchasel_mshr,bench_fill_words_per_cycle,8
