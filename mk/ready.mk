@@ -95,3 +95,19 @@ spare-cells:
 	done
 	python3 scripts/spare_cells_doc.py $(SPARE_DIR)/mshr_bank_ready_eco.log $(SPARE_DIR)/purchasel_mshr_ready_eco.log \
 	  > doc/spare_cells.rst
+
+# Pictures of release 1.1's final layouts with the spare cells and their ties (first colour) and the
+# planned ECO's cells (second) highlighted; they go to build/pictures
+SPARE_PICTURES ?= mshr_bank:$(READY_VARIANT) purchasel_mshr:$(READY_TOP_CLOSURE)
+.PHONY: spare-pictures
+spare-pictures:
+	@mkdir -p $(PICTURE_DIR)
+	@for layout in $(SPARE_PICTURES); do \
+	  level=$${layout%%:*}; variant=$${layout##*:}; \
+	  $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$$level/config.mk FLOW_VARIANT=$$variant BANK_VIEWS=$(READY_BANK_VIEWS) \
+	    place-report REPORT_STAGE=6_final REPORT_UNITS='spare_ ready_' REPORT_PICTURE_WIDTH=900 \
+	    > $(PICTURE_DIR)/$${level}_spares.log 2>&1 || { tail -n 5 $(PICTURE_DIR)/$${level}_spares.log; exit 1; }; \
+	  grep '^Picture:' $(PICTURE_DIR)/$${level}_spares.log; \
+	  cp $(FLOW_WORK)/reports/asap7/$$level/$$variant/6_final.png $(PICTURE_DIR)/$${level}_spares.png || exit 1; \
+	  echo "spare-pictures: $(PICTURE_DIR)/$${level}_spares.png"; \
+	done
