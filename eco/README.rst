@@ -326,11 +326,22 @@ ECO's cell of that name drove 6.7 fF at 109.0 ps (run 030).
 ``make layout-bank-ready-eco`` applies the edit in round 1 and takes hold buffers from the pool in
 round 2 (``ECO_METAL_ONLY=1``: no cell is added, moved or resized, and the fill stays). Both rounds
 route every net again, since routing only the touched nets kept spacing violations between untouched
-clock wires and the supply rails. On run 030's partition the ECO partition routes with 0 violations,
-its sign-off counts 0 cells added, removed, moved and resized, ``frozen`` passes with ``base_layers``,
-and ``make gds-base-layers`` finds every layer below M1 equal. Setup misses by 10.4 ps at SS on 33
-endpoints. The worst path is release 1.0's worst path with the same cells in the same places, and it
-loses 16 ps to the ECO-ready partition's own clock tree and wires (runs/030-eco-ready-bank.rst).
+clock wires and the supply rails.
+
+On run 030's partition the ECO partition routed with 0 violations and missed setup by 10.4 ps at SS
+on 33 endpoints. The worst path was release 1.0's worst path with the same cells in the same places,
+and it lost 16 ps to the ECO-ready partition's own clock tree and wires (runs/030-eco-ready-bank.rst).
+A metal-only round cannot resize, so the third attempt gives such paths their room in the base:
+``make eco-ready-cells`` reads each added cell's worst setup slack at SS in the release-1.0 ECO
+partition, on sign-off's extraction, and a cell under 50 ps (``READY_FAST_SLACK``) is pre-placed in
+the SLVT flavour of its master (46 of 244; 17 were SLVT already). The flavours share one footprint
+and the base leaves the cells without a load, so the ECO-ready partition's placement, routing and
+sign-off figures are run 030's, its leakage aside (+0.5 uW). On that base (run 031) the worst path of
+run 030 gains 69 ps in its three ECO cells and reads +58.4 ps (an OpenROAD session on sign-off's SS
+extraction); the metal-only ECO partition gives SIGNOFF
+PASS with setup +15.4 ps at SS on a base path and hold +6.3 ps at FF, one hold buffer taken from the
+pool, 0 cells added, removed, moved and resized, and every layer below M1 equal
+(runs/031-release-1.1.rst).
 
 Running
 -------

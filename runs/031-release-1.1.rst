@@ -1,0 +1,93 @@
+031: Release 1.1, ECO-ready base and metal-only ECO at both levels
+===================================================================
+
+Built in a fresh clone of commit d19db32 under /var/cache, carried to later commits as they landed
+(none of them changed a script that a finished stage had read), eight threads for the flows of both
+levels and four for the ECO rounds. Every stage ran from the RTL: synthesis, the ECO-ready partition,
+its metal-only ECO, the ECO-ready top and its closure round, and the ECO top. The commands were
+``make layout-bank-ready``, ``make signoff-bank-ready``, ``make layout-bank-ready-eco``, ``make
+layout-top-ready``, ``make layout-top-ready-eco`` and the sign-offs of the two tops with ``--record``.
+It was not one ``make signoff-1.1``, and ``make signoff`` does not yet include release 1.1.
+
+Third attempt at the metal-only ECO partition's setup
+-----------------------------------------------------
+
+Run 030's metal-only ECO partition missed setup by 10.4 ps. Its worst path, from
+``u_sequencer.row_entry_q[1]`` through ``ready_eco_cell_35`` to ``u_lookup.hold_request_q[0]``, had
++6.6 ps in release 1.0 with the same cells in the same places, and lost 16 ps to the ECO-ready
+partition's own clock tree and wires. A metal-only round cannot resize a cell, so the room has to be
+in the base. ``make eco-ready-cells`` now reads each added cell's worst setup slack at SS in the
+release-1.0 ECO partition, on sign-off's extraction, and gives a cell under 50 ps the SLVT flavour of
+its master in the table (eco/ready_cells.tsv, which keeps the ECO's master beside it)::
+
+   eco-ready-cells: 244 cells added (46 of them in SLVT) and 2 resized by the ECO, written to eco/ready_cells.tsv
+
+Of the 63 cells under 50 ps, 17 were SLVT already. The places and the ECO's masters are those of the
+earlier table, row for row.
+
+The ECO-ready partition
+-----------------------
+
+The flavours share one footprint, and the base leaves the cells without a load and their inputs on
+ties. The partition came out as run 030's: after global placement, after the tree and in the final
+layout every cell has the same master size, place and orientation, and the final DEF differs only in
+the 46 masters' names (182 lines). Its sign-off::
+
+   SIGNOFF PASS mshr_bank-ready: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check passed against run 030's row. Setup +12.3 ps at SS, hold +5.8 ps, utilization
+55.78%, power 19.368 mW at TT (19.368 in run 030), leakage 0.3032 mW (0.3027).
+
+.. image:: 031-bank-spares.png
+
+The final partition with the spare cells and their ties (green, 15 clusters) and the planned ECO's
+cells (yellow, over the sequencer and the lookup rows it feeds) highlighted (``make spare-pictures``).
+
+The metal-only ECO partition
+----------------------------
+
+``make layout-bank-ready-eco`` wrote the same edit as in run 030 (ECO EQUIV PASS on 9,039 points)::
+
+   ECO edit: 0 cells added, 0 removed, 13 reused, 237 pool cells taken, 26 retired, 91 tie nets changed, 161 pins moved, 674 nets touched
+
+Round 1 applied it and routed every net with 0 violations; on sign-off's extraction of round 1 the
+worst setup at SS was +19.6 ps (run 030: -9.6 ps) and hold at FF +1.4 ps. Round 2 took one hold
+buffer from the pool, ``ECO: 1 hold buffers taken from the spare pool``, and routed every net again
+with 0 violations. ``make layout-bank-ready-eco`` took 1 h 42 min at four threads beside the top's
+flow (ECO synthesis, the edit and its proof, and both rounds). On run 030's
+worst path the three ECO cells now take 103.9 ps instead of 173.3 ps (``ready_eco_cell_35``
+AND3x1 67.5 ps, ``ready_eco_cell_52`` AOI21x1 15.3 ps, ``ready_eco_cell_141`` INVx1 21.1 ps, all
+SLVT), and the path reads +58.4 ps in an OpenROAD session on sign-off's SS extraction.
+
+``signoff run signoff/mshr_bank_ready_eco.toml`` first failed only on signoff/pending, whose slack row
+no longer had a failure under it. With the two pending rows removed, run again with ``--record``::
+
+   SIGNOFF PASS mshr_bank-ready_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make gds-base-layers`` on the two partitions' GDS::
+
+   GDS BASE LAYERS PASS: 16 layers equal
+
+The record of the partition's metal-only ECO:
+
+============================ =========================================================
+Figure                       mshr_bank, ECO-ready base to metal-only ECO (run 031)
+============================ =========================================================
+Cells added                  0
+Cells removed                0
+Cells moved                  0
+Cells resized                0
+Pre-placed cells used        237 of 244 by the edit, 1 as a hold buffer
+Spare cells used             0 of 195
+Routed cells reused          13 (reconnected where they stand)
+Cells retired                26 (inputs on spare ties, outputs without a load)
+Nets rerouted                13,084 (every net routed again from its guide)
+Layers changed               the routing layers M2 to M6 and their vias; none below M1
+                             (GDS BASE LAYERS PASS)
+Wire length                  163,382 um to 166,758 um (M2 -292, M3 +544, M4 +1,370,
+                             M5 +1,014, M6 +741 um)
+Vias                         262,663 to 265,486
+Setup at SS                  +12.3 ps to +15.4 ps (``fill_valid`` to the fill gate's ICG)
+Hold at FF                   +5.8 ps to +6.3 ps
+Power at TT                  19.368 mW to 19.388 mW
+============================ =========================================================

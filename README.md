@@ -19,11 +19,13 @@ name those runs, are also run 029's. The own checks (RESET XCHECK, SCAN SHIFT, F
 TARGETS) pass on both revisions' layouts. Figures name their run; runs/runs.rst has them all.
 
 Release 1.1, an ECO-ready base whose ECO stepping changes only metal and vias, is in progress and not
-signed off. Its partition (variant `ready`, `make layout-bank-ready`) holds the release-1.0 ECO's cells and
-195 spare cells and gives SIGNOFF PASS with 28 checks (run 030). The metal-only ECO on it (`make
-layout-bank-ready-eco`) adds, removes, moves and resizes no cell, keeps every layer below M1 (GDS BASE
-LAYERS PASS) and passes 28 checks, but misses setup by 10.4 ps (run 030). The top's spare cells are not
-started. eco/README.rst describes both, and signoff/pending lists the ECO partition's miss.
+released. Its partition (variant `ready`, `make layout-bank-ready`) holds the release-1.0 ECO's cells, those on
+paths with under 50 ps in the SLVT flavour, and 195 spare cells, and gives SIGNOFF PASS with 29 checks
+(run 031). The metal-only ECO on it (`make layout-bank-ready-eco`) adds, removes, moves and resizes no
+cell, keeps every layer below M1 (GDS BASE LAYERS PASS) and gives SIGNOFF PASS with 29 checks, setup
++15.4 ps and hold +6.3 ps (run 031, the third attempt; run 030 missed setup by 10.4 ps). The ECO-ready top
+with 294 spare cells (`make layout-top-ready`) and its ECO top are being built in run 031. eco/README.rst
+describes both levels' spare cells and the metal-only edit.
 
 ## RTL freeze
 
@@ -120,15 +122,18 @@ holds no row for release 1.0's levels.
   the bank and top sessions of `mk/handoff.mk`. The release-1.1 work adds three pairs of the same shape:
   the Tcl procedures that take a pool cell and reuse a routed cell in `eco/edit.py`, the hold buffers from
   the pool and the new ones in `flow/common/repair.tcl`, and the content stamps of `mk/eco_ready.mk` and
-  `mk/revision.mk`.
+  `mk/revision.mk`. The top's spare cells add two: the head of the two levels' spare files
+  (`flow/*/spares.tcl`, which name each level's mix), and the release-1.1 sign-off targets, which have the
+  shape of release 1.0's.
 - Mutant survivors that no port can reach are listed with their reasons in tb/README.rst.
-- Release 1.1 is open. Signed off: the ECO-ready partition alone (run 030, SIGNOFF PASS with 28 checks
-  when its record row was written), at 55.78% utilization against 56%. The metal-only ECO partition
-  misses setup by 10.4 ps on 33 endpoints after two attempts at the edit: release 1.0's worst path, with
-  release 1.0's cells in their places, loses 16 ps to the ECO-ready partition's own clock tree and wires
-  (runs/030-eco-ready-bank.rst). A third attempt must give those paths room in the base. Not started:
-  spare cells at the top, the top and ECO top of release 1.1, their hand-off, and `make signoff` for
-  release 1.1.
+- Release 1.1 is open. Signed off in run 031: the ECO-ready partition (SIGNOFF PASS, 29 checks, the
+  layout of run 030 with 46 of the planned ECO's cells in SLVT) and its metal-only ECO (SIGNOFF PASS,
+  29 checks, setup +15.4 ps, hold +6.3 ps, 0 cells added, removed, moved or resized). Run 030's edit
+  missed setup by 10.4 ps after two attempts; the third gave the cells on release 1.0's paths with under
+  50 ps their SLVT flavour in the base (runs/031-release-1.1.rst). In progress in run 031: the ECO-ready
+  top, its ECO top, their own checks and hand-off. Not done: `make signoff` for release 1.1 from a fresh
+  clone in one invocation (`make signoff-1.1` chains it; `make signoff` still builds release 1.0 only),
+  and the README's release section for 1.1.
 
 ## Using the repository
 
@@ -142,17 +147,20 @@ holds no row for release 1.0's levels.
 | `make signoff` | both revisions of every level from a clean checkout to GDS (the top's closure round and the ECO rounds included), then sign-off of all four and the own checks of both revisions (hours); every sign-off and check names the layouts and reports that it reads as prerequisites, so `make -j 2 signoff` runs in the order of a serial make, with the partition's sign-off and the ECO rounds beside the top's flow; `SIGNOFF_RELEASE=1` adds `--release` |
 | `make layout-top-closed` | the top's closure round on its routed layout (variant closure, the base top) |
 | `make layout-bank-eco`, `make layout-top-eco` | the ECO revision's partition from the routed base partition in two rounds, and the base top around it |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF per corner and SDC per mode of both levels of one revision (`HANDOFF_REVISION`, base or eco) in build/handoff/REVISION with a manifest; it builds or confirms the revision's layouts first |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF per corner and SDC per mode of both levels of one revision (`HANDOFF_REVISION`: base or eco for release 1.0, ready or ready_eco for release 1.1) in build/handoff/REVISION with a manifest; it builds or confirms the revision's layouts first |
 | `make eco-round` | a routed ECO round on a level's routed layout into an ORFS variant of its own (`ECO_LEVEL`, `ECO_VARIANT`, `ECO_ROUND_EDIT`) |
 | `make eco-netlist-test` | every ECO bench run on the ECO partition's routed netlist, with the RTL's figures; `make eco-netlist-test-case` must fail on the base netlist |
 | `make eco-edit-check` | the ECO revision's edit on the routed partition and its equivalence proof; `make eco-edit-fault` must fail |
 | `make layout-bank-ready`, `make layout-bank-ready-eco` | release 1.1: the ECO-ready partition with the release-1.0 ECO's cells and spare cells (variant ready), and the metal-only ECO on it in two rounds (variants ready_eco_edit, ready_eco) |
+| `make layout-top-ready`, `make layout-top-ready-eco` | release 1.1: the ECO-ready top with spare cells around the ECO-ready partition, closed by the closure round (variants ready, ready_closure), and that layout around the metal-only ECO partition (variant ready_eco) |
+| `make signoff-1.1` | release 1.1's four layouts, their sign-offs and both revisions' own checks, with a summary as `make signoff` writes it |
+| `make spare-cells`, `make spare-pictures` | every spare and ECO-ready cell of release 1.1's layouts with its place and use (build/spares, and the table of doc/spare_cells.rst); pictures of the final layouts with them highlighted |
 | `make eco-edit-ready-check` | the metal-only edit on the ECO-ready partition and its equivalence proof; `make eco-edit-ready-fault` must fail on a pool without NAND2 |
-| `make gds-base-layers` | every layer below M1 of two GDS files (`GDS_BASE_A`, `GDS_BASE_B`) compared with KLayout; `make gds-base-layers-case` must fail on a moved cell |
+| `make gds-base-layers` | every layer below M1 of two GDS files (`GDS_BASE_A`, `GDS_BASE_B`) compared with KLayout; `make gds-base-layers-case` must fail on a moved cell; `make gds-base-layers-1.1` compares release 1.1's two revisions at both levels |
 | `make derate-report` | the derate on the unshared clock paths of the top's worst setup paths |
 | `make pictures` | each level's final placement and routing side by side |
 | `make own-checks` | the project's own checks: reset X run, scan shift, flat timing, targets, floorplan; it builds or confirms the base layouts first, `make own-checks-run` checks what is built |
-| `make own-checks-eco` | the own checks that read layouts, on the ECO revision: reset X on the stitched netlists, scan shift, flat timing, targets |
+| `make own-checks-eco` | the own checks that read layouts, on the ECO revision: reset X on the stitched netlists, scan shift, flat timing, targets; `make own-checks-ready-run` and `make own-checks-ready-eco-run` run them on release 1.1's built layouts |
 
 The project needs these tools, all on the machine: `signoff` (the project's sign-off: only its SIGNOFF PASS
 is signed off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenSTA, Verilator, Icarus
