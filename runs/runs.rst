@@ -315,3 +315,21 @@ in this folder under its number.
      - 0
      - DRC and LVS pass, 0 router violations; IR 0.86%; base layers equal to run 030's ECO-ready GDS
      - 0 cells added, removed, moved or resized
+   * - 031
+     - mshr_bank, ECO-ready base, run 030's plan with the 46 planned ECO cells under 50 ps in SLVT
+     - routed, GDS, sign-off whole: SIGNOFF PASS, 29 checks (record against run 030's row)
+     - +12.3
+     - 0
+     - +5.8
+     - 0
+     - DRC and LVS pass, 0 router violations; placement and wires equal to run 030's
+     - 55.78%
+   * - 031
+     - mshr_bank, metal-only ECO on run 031's ECO-ready partition (third attempt)
+     - routed (every net, both rounds), GDS, sign-off whole: SIGNOFF PASS, 29 checks, record written
+     - +15.4
+     - 0
+     - +6.3
+     - 0
+     - DRC and LVS pass, 0 router violations; IR 0.86%; base layers equal to the ECO-ready GDS
+     - 0 cells added, removed, moved or resized; 1 hold buffer from the pool
