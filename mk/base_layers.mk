@@ -43,5 +43,5 @@ gds-base-layers-1.1:
 	$(MAKE) --no-print-directory gds-base-layers GDS_BASE_A=$(GDS_BASE_RESULTS)/ready/6_final.gds \
 	  GDS_BASE_B=$(GDS_BASE_RESULTS)/ready_eco/6_final.gds
 	$(MAKE) --no-print-directory gds-base-layers \
-	  GDS_BASE_A=$(CURDIR)/build/flow/results/asap7/purchasel_mshr/ready_closure/6_final.gds \
+	  GDS_BASE_A=$(CURDIR)/build/flow/results/asap7/purchasel_mshr/ready_final/6_final.gds \
 	  GDS_BASE_B=$(CURDIR)/build/flow/results/asap7/purchasel_mshr/ready_eco/6_final.gds

@@ -169,7 +169,7 @@ own-checks-eco: layout-top-eco
 own-checks-eco-run:
 	@$(call layout_checks,eco,eco,eco,mshr_bank-eco,purchasel_mshr-eco)
 own-checks-ready-run:
-	@$(call layout_checks,ready,ready,ready_closure,mshr_bank-ready,purchasel_mshr-ready)
+	@$(call layout_checks,ready,ready,ready_final,mshr_bank-ready,purchasel_mshr-ready)
 own-checks-ready-eco-run:
 	@$(call layout_checks,ready_eco,ready_eco,ready_eco,mshr_bank-ready_eco,purchasel_mshr-ready_eco)
 own-checks-layouts-run:

@@ -90,13 +90,12 @@ READY_ECO_BANK_VIEWS = $(FLOW_WORK)/mshr_bank/views_ready_eco
 views-bank-ready-eco: layout-bank-ready-eco
 	$(call flow-views,$(READY_ECO_RESULTS),$(READY_ECO_BANK_VIEWS),$(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mshr_bank/config.mk FLOW_VARIANT=ready_eco,views-bank-ready-eco)
 
-# The ECO top of release 1.1: the ECO-ready top's closed layout around the metal-only ECO partition
+# The ECO top of release 1.1: the ECO-ready top's final layout (ready_final) around the metal-only ECO partition
 # As in release 1.0, the requirements freeze the top for the ECO and the partition keeps its pins and
 # outline, so the top's routed layout is taken as it is, and only its final report and GDS are written
 # again with the ECO partition's views and GDS. No top cell or wire changes.
-READY_TOP_CLOSURE_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/$(READY_TOP_CLOSURE)
 READY_ECO_TOP_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/ready_eco
 READY_ECO_TOP_FLOW = $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/purchasel_mshr/config.mk FLOW_VARIANT=ready_eco \
   BANK_VIEWS=$(READY_ECO_BANK_VIEWS) ADDITIONAL_GDS=$(READY_ECO_RESULTS)/6_final.gds
 layout-top-ready-eco: layout-top-ready views-bank-ready-eco
-	$(call eco-top-layout,$(READY_TOP_CLOSURE_RESULTS),$(READY_ECO_TOP_RESULTS),$(READY_ECO_RESULTS),$(READY_ECO_BANK_VIEWS),$(READY_ECO_TOP_FLOW),layout-top-ready-eco)
+	$(call eco-top-layout,$(READY_TOP_FINAL_RESULTS),$(READY_ECO_TOP_RESULTS),$(READY_ECO_RESULTS),$(READY_ECO_BANK_VIEWS),$(READY_ECO_TOP_FLOW),layout-top-ready-eco)

@@ -18,7 +18,7 @@ HANDOFF_BANK_RESULTS = $(FLOW_WORK)/results/asap7/mshr_bank/$(HANDOFF_REVISION)
 # Each revision's top layout
 HANDOFF_TOP_VARIANT_base = closure
 HANDOFF_TOP_VARIANT_eco = eco
-HANDOFF_TOP_VARIANT_ready = ready_closure
+HANDOFF_TOP_VARIANT_ready = ready_final
 HANDOFF_TOP_VARIANT_ready_eco = ready_eco
 HANDOFF_TOP_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/$(HANDOFF_TOP_VARIANT_$(HANDOFF_REVISION))
 

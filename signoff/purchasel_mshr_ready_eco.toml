@@ -10,7 +10,7 @@ patience = 6
 [vars]
 flow = "build/flow"                # the flow's work folder
 variant = "ready_eco"              # the ORFS variant of the metal-only ECO, at both levels
-base = "ready_closure"             # the ORFS variant of the ECO-ready base's final top layout
+base = "ready_final"               # the ORFS variant of the ECO-ready base's final top layout
 
 # The top's RTL is the same in both revisions, so its synthesized netlist is the base's
 [files]
