@@ -30,8 +30,15 @@ proc eco_clock_split {} {
     set name eco_clock_split_$split
     insert_buffer -buffer_cell $::eco_clock_split_cell -load_pins $pins -location $location \
       -buffer_name $name -net_name $name
-    [$::eco_block findNet $name] setSigType CLOCK
-    puts "ECO clock split: $name ($::eco_clock_split_cell) at $location takes [llength $pins] sinks of $net"
+    # The new net is the one that the first sink now sits on (insert_buffer may number its name)
+    set pin [lindex $pins 0]
+    set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set new_net [[$sink findITerm [get_property $pin lib_pin_name]] getNet]
+    if {$new_net eq "NULL" || [$new_net getName] eq $net} {
+      error "ECO clock split: [get_full_name $pin] is not behind the new buffer"
+    }
+    $new_net setSigType CLOCK
+    puts "ECO clock split: $name ($::eco_clock_split_cell) at $location takes [llength $pins] sinks of $net onto [$new_net getName]"
     incr split
   }
   return $split
