@@ -91,3 +91,55 @@ Setup at SS                  +12.3 ps to +15.4 ps (``fill_valid`` to the fill ga
 Hold at FF                   +5.8 ps to +6.3 ps
 Power at TT                  19.368 mW to 19.388 mW
 ============================ =========================================================
+
+The ECO-ready top
+-----------------
+
+``make layout-top-ready`` built the top from synthesis around the ECO-ready partition's views
+(``views_ready``; clock insertion 269.7 ps median at SS, 159.0 at FF), with the spare clusters placed
+after global placement::
+
+   spares: 4 clusters over g_port*$_*, 56 spare cells and 16 ties so far
+   spares: 2 clusters over g_request*$_*, 84 spare cells and 24 ties so far
+   spares: 2 clusters over u_crossbar*$_*, 112 spare cells and 32 ties so far
+   spares: 3 clusters over g_drain*$_*, 154 spare cells and 44 ties so far
+   spares: 4 clusters over g_response*$_*, 210 spare cells and 60 ties so far
+   spares: 3 clusters over u_fill*$_*, 252 spare cells and 72 ties so far
+   spares: 2 clusters over u_memory*$_*, 280 spare cells and 80 ties so far
+   spares: 1 clusters over u_config*$_*, 294 spare cells and 84 ties so far
+
+A trial of the hook through detailed placement in a scratch tree (base partition views) legalized
+them with the base's maximum displacement (58 um, the same cell as the base's) and 375 um more total
+displacement. The flow ran synthesis to routing in 1 h 54 min at eight threads (detailed route
+1 h 19 min, 0 violations), and the closure round, as in the base, repaired on sign-off's extraction
+(9 hold buffers, setup +20.8 ps and hold +30.4 ps at SS before its route) and routed every net again
+in 1 h 11 min with 0 violations.
+
+``signoff run signoff/purchasel_mshr_ready.toml`` on that layout (variant ``ready_closure``) passed
+27 checks and failed two::
+
+   FAIL  slack        34 of 36 items passed, 100 s
+         fail hold/func/SS: -0.003836 ns (at least 0), pe_req_line[535] to g_port[15].u_buffer.entry1[25]$_DFF_P_/D; 2 of 17089 endpoints miss, by 0.004155 ns in all
+   FAIL  clocks       8 of 10 items passed, 1002 s
+         fail slew/func/TT: 78.179 ps (at most 60), g_response[7].u_response.read_address[0]$_SDFF_PN0_/CLK; 7 of 7422 pins over
+
+The ECO top on it (``make layout-top-ready-eco``) inherited the same two failures and passed the other
+28 checks, ``frozen`` with ``base_layers`` and the four cell-count goals at 0 among them.
+
+What the paths and the tree show, read in an OpenROAD session on sign-off's TT and SS extraction:
+
+* The seven slow clock pins are the read-address registers of response buffers 5 and 7, on leaf
+  ``clknet_leaf_36_clk_regs``. Its BUFx12 stands at (101.8, 169.0) um, and its 24 sinks run from
+  x = 79 to 130 um. The seven at (124 to 130, 178 to 181) um read 77 to 78 ps at TT and 84 to 85 ps
+  at SS; the leaf's other sinks read 31 to 43 ps at TT, and no other register clock pin of the top
+  reads over 54 ps at SS. Release 1.0's worst clock pin read 58.9 ps at TT, so the limit had little
+  room. The ECO-ready top's tree also has its 42 spare flops as sinks, so its leaves are not release
+  1.0's; which change made this leaf long was not traced. A larger driver would not shorten the wire
+  to the far end.
+* The hold misses are two PE input paths of port 15 into its buffer's entry registers, 3.8 ps short
+  at SS. The closure round had left them with room on its own extraction; its route of every net
+  changed their wires.
+
+The second round (variant ``ready_final``, ``flow/common/clock_split.tcl`` as its edit) puts the
+register clock pins slower than 65 ps at SS behind a BUFx4 of their own at their centre, repairs setup
+by sizing, repairs hold to 15 ps, and routes every net again.
