@@ -239,6 +239,32 @@ file, so the SPEF checksums change from run to run. ``make handoff-case``
 empties one SPEF in a linked copy of the hand-off and expects the manifest to
 fail on it.
 
+Release 1.1: spare cells and the metal-only ECO
+-----------------------------------------------
+
+Release 1.1 has the same two revisions as release 1.0 and the same pins, outline, clock, reset, scan
+and supply, so everything above holds for it. Its base revision is ECO-ready, so that the ECO
+revision's stepping changes only metal and via masks: ``make handoff`` writes its revisions as
+``ready`` (the ECO-ready base) and ``ready_eco`` (its metal-only ECO). Their tops are the ORFS
+variants ``ready_final`` and ``ready_eco``, and the partition views are read from
+``mshr_bank/views_ready`` and ``mshr_bank/views_ready_eco``.
+
+* Each partition copy holds the 244 cells that the ECO adds, where the release-1.0 ECO put them,
+  with no load and every input tied low, and 15 clusters of 13 spare cells (195) with 154 tie cells.
+  The metal-only ECO rewires 237 of the pre-placed cells and one more as a hold buffer, and retires
+  26 routed cells where they stand, inputs on spare ties.
+* The top holds 21 clusters of 14 spare cells (294) with 84 tie cells, and no pre-placed cell, since
+  the ECO changes no top cell.
+* Every spare input sits on a ``TIELOx1`` of its cluster, at most eight inputs a tie within 10 um.
+  A spare flop (``SDFHx1``, LVT) is a sink of its level's clock tree, with D, SI and SE tied low, so
+  it holds 0; a fix that uses it joins it to a scan chain by metal (chains hold at most 480 flops).
+* The table *Spare cells of release 1.1* lists each cluster with its centre, cells and mix, and
+  ``make spare-cells`` writes every cell with its place and use into ``build/spares``.
+
+The cells cost little: the partition goes from 55.17% to 55.78% utilization (limit 56%) and from
+19.30 to 19.37 mW, and the top from 68.69% to 68.75% of its core and from 183.06 to 183.51 mW with
+the four partitions, leakage +0.4 uW at the top (run 031).
+
 Misses that stand
 -----------------
 

@@ -143,3 +143,26 @@ What the paths and the tree show, read in an OpenROAD session on sign-off's TT a
 The second round (variant ``ready_final``, ``flow/common/clock_split.tcl`` as its edit) puts the
 register clock pins slower than 65 ps at SS behind a BUFx4 of their own at their centre, repairs setup
 by sizing, repairs hold to 15 ps, and routes every net again.
+
+The second round (variant ``ready_split``, ``flow/common/clock_split.tcl``, 51 min at 14 threads)::
+
+   ECO clock split: eco_clock_split_0 (BUFx4_ASAP7_75t_L) at 126.896 179.873 takes 7 sinks of clknet_leaf_36_clk_regs onto eco_clock_split_019689
+   ECO: 5 drivers upsized for slew
+   ECO repaired: worst setup slack 20.6 ps, hold slack 30.4 ps at slow
+   ECO repaired: worst setup slack 214.3 ps, hold slack 9.8 ps at fast
+   Hold plan: 676 endpoints under 15 ps, 674 get buffers, 2 of them fewer than their deficit asks for want of setup slack
+   ECO: 674 hold buffers added
+
+It routed every net with 0 violations. Sign-off on it (stopped after 29 of its checks had run, to
+start the next round) passed ``clocks`` and every other check that ran but ``slack``::
+
+   FAIL  slack        34 of 36 items passed, 97 s
+         fail hold/func/SS: -0.005129 ns (at least 0), pe_req_line[535] to g_port[15].u_buffer.entry1[25]$_DFF_P_/D; 2 of 17089 endpoints miss, by 0.005225 ns in all
+
+The round read this path at +30.4 ps or more at slow, where sign-off reads -5.1 ps: sign-off counts the
+input's budget from ``g_drain[0].u_skid.g_slot[2].row[64]``, whose clock arrives at 437.8 ps at SS,
+and the capture register's at 517.7 ps. Which register the round's session counts from was not traced;
+the README gives the same kind of difference as the cause of flat timing's small room on PE inputs. So the round's
+hold repair, at 15 ps at both corners, did not take these endpoints. The third round (variant
+``ready_final``, ``flow/common/signoff_hold.tcl``) reads sign-off's own hold reports of the second
+round's layout and buffers every endpoint that they name under 10 ps, then routes every net again.

@@ -24,8 +24,12 @@ paths with under 50 ps in the SLVT flavour, and 195 spare cells, and gives SIGNO
 (run 031). The metal-only ECO on it (`make layout-bank-ready-eco`) adds, removes, moves and resizes no
 cell, keeps every layer below M1 (GDS BASE LAYERS PASS) and gives SIGNOFF PASS with 29 checks, setup
 +15.4 ps and hold +6.3 ps (run 031, the third attempt; run 030 missed setup by 10.4 ps). The ECO-ready top
-with 294 spare cells (`make layout-top-ready`) and its ECO top are being built in run 031. eco/README.rst
-describes both levels' spare cells and the metal-only edit.
+with 294 spare cells (`make layout-top-ready`) is routed with 0 violations; on the closure round's layout
+its sign-off failed clock-pin slew (78.2 ps at TT on 7 pins, limit 60) and hold (-3.8 ps at SS on 2 PE
+input paths), and a second round cured the slew but left hold at -5.1 ps. A third round, which buffers the
+endpoints that sign-off's hold reports name, is running in run 031; the ECO top is signed off after it.
+runs/031-release-1.1.rst has the paths, and eco/README.rst both levels' spare cells and the metal-only
+edit.
 
 ## RTL freeze
 
@@ -130,8 +134,11 @@ holds no row for release 1.0's levels.
   layout of run 030 with 46 of the planned ECO's cells in SLVT) and its metal-only ECO (SIGNOFF PASS,
   29 checks, setup +15.4 ps, hold +6.3 ps, 0 cells added, removed, moved or resized). Run 030's edit
   missed setup by 10.4 ps after two attempts; the third gave the cells on release 1.0's paths with under
-  50 ps their SLVT flavour in the base (runs/031-release-1.1.rst). In progress in run 031: the ECO-ready
-  top, its ECO top, their own checks and hand-off. Not done: `make signoff` for release 1.1 from a fresh
+  50 ps their SLVT flavour in the base (runs/031-release-1.1.rst). Not signed off: the ECO-ready top
+  and its ECO top. Two routed rounds after the closure round were needed: one for a clock leaf whose far
+  sinks read 78 ps at TT, one for PE input hold paths that the rounds read with 30 ps to spare and
+  sign-off 5 ps short, since they count the input budgets from different registers. Their own checks
+  and hand-off follow the top's sign-off. Not done: `make signoff` for release 1.1 from a fresh
   clone in one invocation (`make signoff-1.1` chains it; `make signoff` still builds release 1.0 only),
   and the README's release section for 1.1.
 
