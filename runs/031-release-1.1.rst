@@ -166,3 +166,40 @@ the README gives the same kind of difference as the cause of flat timing's small
 hold repair, at 15 ps at both corners, did not take these endpoints. The third round (variant
 ``ready_final``, ``flow/common/signoff_hold.tcl``) reads sign-off's own hold reports of the second
 round's layout and buffers every endpoint that they name under 10 ps, then routes every net again.
+
+The third round read sign-off's hold reports of the second round's layout (``signoff run
+signoff/purchasel_mshr_ready.toml --only parasitics,slack -D layout=ready_split``, which failed on the
+same two endpoints, as expected) and buffered the 13 endpoints that they name under 10 ps::
+
+   ECO sign-off hold: g_port[15].u_buffer.entry1[25]$_DFF_P_/D at -5.1 ps gets 2 buffers
+   ECO sign-off hold: u_fill.g_bank[2].bank_data[132]$_DFF_P_/SI at -0.1 ps gets 2 buffers
+   ...
+   ECO: 15 hold buffers added at the endpoints of sign-off's hold reports
+
+It routed every net again with 0 violations (51 min at 14 threads, beside a CI run). Sign-off of the
+final layout (variant ``ready_final``), with ``--record``::
+
+   SIGNOFF PASS purchasel_mshr-ready: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+What the spare cells and the two rounds cost the top, against release 1.0's (run 029):
+
+======================== ============= ============= ============
+Figure                   Release 1.0   Ready (031)   Limit
+======================== ============= ============= ============
+Placed cells             44,569        45,575
+Cell area                6,433.7 um2   6,524.4 um2
+Utilization of the core  68.69%        68.82%
+Setup at SS              +19.9 ps      +6.3 ps       0
+Hold (worst corner)      +3.5 ps FF    +4.6 ps FF    0
+Clock-pin slew at TT     58.9 ps       46.6 ps       60 ps
+Port register skew       40.2 ps       40.3 ps       55.6 ps
+Wire length              697,634 um    701,669 um
+Power at TT              183.06 mW     183.54 mW
+Leakage at TT            2.1547 mW     2.1552 mW
+IR drop                  1.42%         1.42%         2%
+======================== ============= ============= ============
+
+The top has 1,006 placed cells more. The spare and tie cells are 378, the second round added 674 hold
+buffers and one clock buffer and the third 15, together 1,068; where the other 62 went was not traced.
+Setup has less room than in release 1.0; the worst path was not compared with release 1.0's in this
+run.
