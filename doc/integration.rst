@@ -262,8 +262,14 @@ variants ``ready_final`` and ``ready_eco``, and the partition views are read fro
   ``make spare-cells`` writes every cell with its place and use into ``build/spares``.
 
 The cells cost little: the partition goes from 55.17% to 55.78% utilization (limit 56%) and from
-19.30 to 19.37 mW, and the top from 68.69% to 68.75% of its core and from 183.06 to 183.51 mW with
-the four partitions, leakage +0.4 uW at the top (run 031).
+19.30 to 19.37 mW, and the top, with the hold buffers of its extra rounds, from 68.69% to 68.82% of
+its core and from 183.06 to 183.54 mW with the four partitions (run 031).
+
+All four levels of release 1.1 give SIGNOFF PASS in run 031: the ECO-ready partition (setup +12.3 ps,
+hold +5.8 ps), its metal-only ECO (+15.4 ps, +6.3 ps), the ECO-ready top (+6.3 ps, +4.6 ps, clock-pin
+slew 46.6 ps at TT) and the ECO top (+2.8 ps, +4.6 ps; 0 cells added, removed, moved or resized and
+0 nets rerouted at the top). Release 1.1's own checks and hand-off have not run, so release 1.0 is
+the one to integrate until they have.
 
 Misses that stand
 -----------------

@@ -333,3 +333,39 @@ in this folder under its number.
      - 0
      - DRC and LVS pass, 0 router violations; IR 0.86%; base layers equal to the ECO-ready GDS
      - 0 cells added, removed, moved or resized; 1 hold buffer from the pool
+   * - 031
+     - purchasel_mshr, ECO-ready top with 294 spare cells, closure round (ready_closure)
+     - routed (closure round, every net), GDS, sign-off whole: 27 passed, slack (hold) and clocks failed
+     - +12.8
+     - 0
+     - -3.8 (SS, 2 endpoints)
+     - 0
+     - DRC and LVS pass; clock-pin slew 78.2 ps at TT on 7 pins (limit 60)
+     - 68.75%
+   * - 031
+     - purchasel_mshr, ECO-ready top, round 2 (ready_split: clock leaf split, hold to 15 ps)
+     - routed (every net), sign-off stopped after 29 checks: slack (hold) failed, clocks passed
+     - n/a
+     - n/a
+     - -5.1 (SS, 2 endpoints)
+     - 0
+     - 674 hold buffers and one clock buffer added
+     - n/a
+   * - 031
+     - purchasel_mshr, ECO-ready top, round 3 (ready_final: hold buffers from sign-off's hold reports)
+     - routed (every net), GDS, sign-off whole: SIGNOFF PASS, 29 checks, record written
+     - +6.3
+     - 0
+     - +4.6
+     - 0
+     - DRC and LVS pass, 0 router violations; clock-pin slew 46.6 ps; IR 1.42%
+     - 68.82%
+   * - 031
+     - purchasel_mshr, ECO top of release 1.1 (ready_final around the metal-only partition)
+     - GDS, sign-off whole: SIGNOFF PASS, 30 checks, record written
+     - +2.8
+     - 0
+     - +4.6
+     - 0
+     - DRC and LVS pass; frozen with base_layers; 0 cells added, removed, moved or resized
+     - 68.82%

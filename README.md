@@ -18,18 +18,25 @@ ECO top 31. Every figure of the four reports equals that of runs 026 and 027, so
 name those runs, are also run 029's. The own checks (RESET XCHECK, SCAN SHIFT, FLAT TIMING and CHECK
 TARGETS) pass on both revisions' layouts. Figures name their run; runs/runs.rst has them all.
 
-Release 1.1, an ECO-ready base whose ECO stepping changes only metal and vias, is in progress and not
-released. Its partition (variant `ready`, `make layout-bank-ready`) holds the release-1.0 ECO's cells, those on
-paths with under 50 ps in the SLVT flavour, and 195 spare cells, and gives SIGNOFF PASS with 29 checks
-(run 031). The metal-only ECO on it (`make layout-bank-ready-eco`) adds, removes, moves and resizes no
-cell, keeps every layer below M1 (GDS BASE LAYERS PASS) and gives SIGNOFF PASS with 29 checks, setup
-+15.4 ps and hold +6.3 ps (run 031, the third attempt; run 030 missed setup by 10.4 ps). The ECO-ready top
-with 294 spare cells (`make layout-top-ready`) is routed with 0 violations; on the closure round's layout
-its sign-off failed clock-pin slew (78.2 ps at TT on 7 pins, limit 60) and hold (-3.8 ps at SS on 2 PE
-input paths), and a second round cured the slew but left hold at -5.1 ps. A third round, which buffers the
-endpoints that sign-off's hold reports name, is running in run 031; the ECO top is signed off after it.
-runs/031-release-1.1.rst has the paths, and eco/README.rst both levels' spare cells and the metal-only
-edit.
+**Release 1.1, an ECO-ready base whose ECO stepping changes only metal and vias: all four levels give
+SIGNOFF PASS (run 031), but it is not released.** It was built from the RTL in one fresh clone, stage by
+stage as the work landed, not by one `make signoff-1.1`, and its own checks and hand-off have not run.
+`make signoff` still builds release 1.0.
+
+- The ECO-ready partition (variant `ready`, `make layout-bank-ready`) holds the release-1.0 ECO's 244
+  cells, those on paths with under 50 ps in the SLVT flavour, and 195 spare cells: SIGNOFF PASS, 29
+  checks, 55.78% utilization.
+- Its metal-only ECO (`make layout-bank-ready-eco`) adds, removes, moves and resizes no cell and keeps
+  every layer below M1 (GDS BASE LAYERS PASS): SIGNOFF PASS, 29 checks, setup +15.4 ps, hold +6.3 ps. It
+  is the third attempt; run 030's edit missed setup by 10.4 ps.
+- The ECO-ready top (`make layout-top-ready`) holds 294 spare cells and is closed by the closure round
+  and two more rounds (a split clock leaf, and hold buffers at the endpoints that sign-off's hold reports
+  name): SIGNOFF PASS, 29 checks, setup +6.3 ps, hold +4.6 ps, clock-pin slew 46.6 ps.
+- The ECO top (`make layout-top-ready-eco`), the ECO-ready top around the metal-only partition with 0
+  cells added, removed, moved or resized and 0 nets rerouted: SIGNOFF PASS, 30 checks, setup +2.8 ps.
+
+runs/031-release-1.1.rst has the paths and figures, eco/README.rst both levels' spare cells and the
+metal-only edit, and the integration notes the spare-cell rules.
 
 ## RTL freeze
 
@@ -130,17 +137,17 @@ holds no row for release 1.0's levels.
   (`flow/*/spares.tcl`, which name each level's mix), and the release-1.1 sign-off targets, which have the
   shape of release 1.0's.
 - Mutant survivors that no port can reach are listed with their reasons in tb/README.rst.
-- Release 1.1 is open. Signed off in run 031: the ECO-ready partition (SIGNOFF PASS, 29 checks, the
-  layout of run 030 with 46 of the planned ECO's cells in SLVT) and its metal-only ECO (SIGNOFF PASS,
-  29 checks, setup +15.4 ps, hold +6.3 ps, 0 cells added, removed, moved or resized). Run 030's edit
-  missed setup by 10.4 ps after two attempts; the third gave the cells on release 1.0's paths with under
-  50 ps their SLVT flavour in the base (runs/031-release-1.1.rst). Not signed off: the ECO-ready top
-  and its ECO top. Two routed rounds after the closure round were needed: one for a clock leaf whose far
-  sinks read 78 ps at TT, one for PE input hold paths that the rounds read with 30 ps to spare and
-  sign-off 5 ps short, since they count the input budgets from different registers. Their own checks
-  and hand-off follow the top's sign-off. Not done: `make signoff` for release 1.1 from a fresh
-  clone in one invocation (`make signoff-1.1` chains it; `make signoff` still builds release 1.0 only),
-  and the README's release section for 1.1.
+- Release 1.1 is open. Every level of both revisions gives SIGNOFF PASS in run 031, built in one fresh
+  clone stage by stage. Not done: one `make signoff-1.1` from a fresh clone (about five hours),
+  `make own-checks-ready-run` and `make own-checks-ready-eco-run` (reset X, scan shift, flat timing and
+  targets on release 1.1's layouts), `make gds-base-layers-1.1` at the top (it passed at the partition),
+  `make handoff` for revisions ready and ready_eco, and the README's release section for 1.1.
+  `make spare-cells` ran on run 031's layouts and wrote the integration notes' table. `make signoff` becomes release 1.1's
+  once that clean run passes. The ECO-ready top's setup room is +6.3 ps (release 1.0: +19.9 ps) and the
+  ECO top's +2.8 ps; the worst paths were not compared with release 1.0's. The top needed two rounds
+  after its closure round: the closure round's route left one clock leaf's far sinks at 78 ps at TT,
+  and the rounds read PE input hold paths with 30 ps to spare where sign-off read them 5 ps short, since
+  they count input budgets from different registers.
 
 ## Using the repository
 
