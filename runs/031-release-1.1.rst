@@ -203,3 +203,18 @@ The top has 1,006 placed cells more. The spare and tie cells are 378, the second
 buffers and one clock buffer and the third 15, together 1,068; where the other 62 went was not traced.
 Setup has less room than in release 1.0; the worst path was not compared with release 1.0's in this
 run.
+
+Own checks on release 1.1's layouts
+-----------------------------------
+
+``make own-checks-ready-run`` and ``make own-checks-ready-eco-run`` were started after the four
+sign-offs. Both fail, at the same first step::
+
+   scan-shift: mshr_bank has 9 chains through 4180 flops (4195 own, 0 in partitions)
+   FAIL  mshr_bank: the chains reach 4180 flops of 4195
+   SCAN SHIFT FAIL
+
+The 15 spare flops of the partition are in no chain: the ECO-ready base ties their D, SI and SE low
+and leaves them for a fix to stitch into a chain by metal. The scan writer stops there, so the scan
+shift and the reset X run on the stitched netlists both fail. Flat timing and the targets check were
+still running when this record was written.

@@ -139,10 +139,18 @@ holds no row for release 1.0's levels.
 - Mutant survivors that no port can reach are listed with their reasons in tb/README.rst.
 - Release 1.1 is open. Every level of both revisions gives SIGNOFF PASS in run 031, built in one fresh
   clone stage by stage. Not done: one `make signoff-1.1` from a fresh clone (about five hours),
-  `make own-checks-ready-run` and `make own-checks-ready-eco-run` (reset X, scan shift, flat timing and
-  targets on release 1.1's layouts), `make gds-base-layers-1.1` at the top (it passed at the partition),
+  passing own checks on release 1.1's layouts, `make gds-base-layers-1.1` at the top (it passed at the
+  partition),
   `make handoff` for revisions ready and ready_eco, and the README's release section for 1.1.
-  `make spare-cells` ran on run 031's layouts and wrote the integration notes' table. `make signoff` becomes release 1.1's
+  `make spare-cells` ran on run 031's layouts and wrote the integration notes' table.
+- Listed miss: `make own-checks-ready-run` and `make own-checks-ready-eco-run` fail on run 031's layouts.
+  SCAN SHIFT stops on the partition, `mshr_bank: the chains reach 4180 flops of 4195`: the 15 spare
+  flops of each partition (and the top's 42) are in no scan chain, since the ECO-ready base ties their SI
+  and SE and leaves them for a fix to stitch by metal. The reset X run on the stitched netlists reads
+  the netlists that the scan writer writes, so it fails with it. The issue asks that new flops join
+  existing clock leaves and scan chains; the spares join the tree but not the chains. Stitching them
+  into the chains in the base needs a new placement stage and routes of both levels, and was not
+  started. `make signoff` becomes release 1.1's
   once that clean run passes. The ECO-ready top's setup room is +6.3 ps (release 1.0: +19.9 ps) and the
   ECO top's +2.8 ps; the worst paths were not compared with release 1.0's. The top needed two rounds
   after its closure round: the closure round's route left one clock leaf's far sinks at 78 ps at TT,
