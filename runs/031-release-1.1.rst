@@ -216,5 +216,24 @@ sign-offs. Both fail, at the same first step::
 
 The 15 spare flops of the partition are in no chain: the ECO-ready base ties their D, SI and SE low
 and leaves them for a fix to stitch into a chain by metal. The scan writer stops there, so the scan
-shift and the reset X run on the stitched netlists both fail. Flat timing and the targets check were
-still running when this record was written.
+shift and the reset X run on the stitched netlists both fail. Flat timing passed on both revisions:
+
+=========== ================ ===============
+Flat timing ECO-ready base   Metal-only ECO
+=========== ================ ===============
+func SS     setup +12.3 ps,  setup +9.9 ps,
+            hold +2.1 ps     hold +3.7 ps
+func FF     setup +186.9 ps, setup +186.5 ps,
+            hold +4.7 ps     hold +5.3 ps
+=========== ================ ===============
+
+The targets check failed before judging, on ``no partition timing view
+.../mshr_bank/views/mshr_bank_slow.lib``: it reads the base revision's partition views and has no
+setting for another revision's.
+
+``make gds-base-layers`` on the two top GDS files (``ready_final`` against ``ready_eco``) found every
+one of the 16 layers that the partition's comparison judges equal, and failed on layer 31/0, which
+both files hold and the script's table of the kit's layers lacks::
+
+   FAIL  31/0    unknown layer in A and B, not in the kit's layer table
+   GDS BASE LAYERS FAIL: 31/0 unknown

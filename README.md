@@ -139,8 +139,8 @@ holds no row for release 1.0's levels.
 - Mutant survivors that no port can reach are listed with their reasons in tb/README.rst.
 - Release 1.1 is open. Every level of both revisions gives SIGNOFF PASS in run 031, built in one fresh
   clone stage by stage. Not done: one `make signoff-1.1` from a fresh clone (about five hours),
-  passing own checks on release 1.1's layouts, `make gds-base-layers-1.1` at the top (it passed at the
-  partition),
+  passing own checks on release 1.1's layouts, a passing `make gds-base-layers-1.1` at the top (it
+  passed at the partition),
   `make handoff` for revisions ready and ready_eco, and the README's release section for 1.1.
   `make spare-cells` ran on run 031's layouts and wrote the integration notes' table.
 - Listed miss: `make own-checks-ready-run` and `make own-checks-ready-eco-run` fail on run 031's layouts.
@@ -150,7 +150,14 @@ holds no row for release 1.0's levels.
   the netlists that the scan writer writes, so it fails with it. The issue asks that new flops join
   existing clock leaves and scan chains; the spares join the tree but not the chains. Stitching them
   into the chains in the base needs a new placement stage and routes of both levels, and was not
-  started. `make signoff` becomes release 1.1's
+  started. In the same runs FLAT TIMING PASS on both revisions of release 1.1 (func setup +12.3 ps and
+  +9.9 ps at SS, hold +2.1 ps and +3.7 ps), and CHECK TARGETS failed before judging anything, as the
+  check reads the partition's views from the base revision's folder (`no partition timing view
+  .../mshr_bank/views/mshr_bank_slow.lib`); it has no setting for another revision's views yet.
+- Listed miss: `make gds-base-layers` on release 1.1's two top GDS files found the 16 layers below M1
+  that the partition's comparison judges equal, and failed on layer 31/0, which both files hold and
+  which is not in the script's table of the kit's layers (the partition's GDS has no such layer). What
+  layer 31/0 is was not looked up; the script fails on an unknown layer by design. `make signoff` becomes release 1.1's
   once that clean run passes. The ECO-ready top's setup room is +6.3 ps (release 1.0: +19.9 ps) and the
   ECO top's +2.8 ps; the worst paths were not compared with release 1.0's. The top needed two rounds
   after its closure round: the closure round's route left one clock leaf's far sinks at 78 ps at TT,
