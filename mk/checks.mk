@@ -158,6 +158,8 @@ layout_checks = $(MAKE) --no-print-directory own-checks-layouts-run LAYOUT_CHECK
 LAYOUT_CHECKS_DIR = $(CURDIR)/build/checks_$(LAYOUT_CHECKS_NAME)
 LAYOUT_CHECKS_RESULTS = $(CHECKS_RESULTS)/mshr_bank/$(LAYOUT_CHECKS_BANK)/6_final.odb \
   $(CHECKS_RESULTS)/purchasel_mshr/$(LAYOUT_CHECKS_TOP)/6_final.odb
+# The targets check reads the partition's views from CHECK_TARGETS_BANK_VIEWS (default: the base
+# revision's); release 1.1's revisions pass their own. The ECO revision of release 1.0 keeps the base's.
 LAYOUT_CHECKS_SIGNOFF = $(LAYOUT_CHECKS_DIR)/signoff
 LAYOUT_CHECKS = CHECKS_DIR=$(LAYOUT_CHECKS_DIR) SCAN_SHIFT_BANK_DB=$(word 1,$(LAYOUT_CHECKS_RESULTS)) \
   SCAN_SHIFT_TOP_DB=$(word 2,$(LAYOUT_CHECKS_RESULTS)) CHECK_TARGETS_BANK_DB=$(word 1,$(LAYOUT_CHECKS_RESULTS)) \
@@ -169,9 +171,11 @@ own-checks-eco: layout-top-eco
 own-checks-eco-run:
 	@$(call layout_checks,eco,eco,eco,mshr_bank-eco,purchasel_mshr-eco)
 own-checks-ready-run:
-	@$(call layout_checks,ready,ready,ready_final,mshr_bank-ready,purchasel_mshr-ready)
+	@$(call layout_checks,ready,ready,ready_final,mshr_bank-ready,purchasel_mshr-ready) \
+	  CHECK_TARGETS_BANK_VIEWS=$(FLOW_WORK)/mshr_bank/views_ready
 own-checks-ready-eco-run:
-	@$(call layout_checks,ready_eco,ready_eco,ready_eco,mshr_bank-ready_eco,purchasel_mshr-ready_eco)
+	@$(call layout_checks,ready_eco,ready_eco,ready_eco,mshr_bank-ready_eco,purchasel_mshr-ready_eco) \
+	  CHECK_TARGETS_BANK_VIEWS=$(FLOW_WORK)/mshr_bank/views_ready_eco
 own-checks-layouts-run:
 	@for file in $(LAYOUT_CHECKS_RESULTS); do test -s $$file || { echo "no layout $$file"; echo "own-checks-$(LAYOUT_CHECKS_NAME) FAIL"; exit 1; }; done
 	@rm -rf $(LAYOUT_CHECKS_SIGNOFF) && mkdir -p $(LAYOUT_CHECKS_SIGNOFF)

@@ -104,7 +104,7 @@ def measure(level, extra):
 
 def main():
     WORK.mkdir(parents=True, exist_ok=True)
-    views = PROJECT / "build/flow/mshr_bank/views/mshr_bank_slow.lib"
+    views = Path(os.environ.get("CHECK_TARGETS_BANK_VIEWS", PROJECT / "build/flow/mshr_bank/views")) / "mshr_bank_slow.lib"
     if not views.exists():
         stop(f"no partition timing view {views}")
     bank = measure("mshr_bank", {})
