@@ -160,11 +160,13 @@ LAYOUT_CHECKS_RESULTS = $(CHECKS_RESULTS)/mshr_bank/$(LAYOUT_CHECKS_BANK)/6_fina
   $(CHECKS_RESULTS)/purchasel_mshr/$(LAYOUT_CHECKS_TOP)/6_final.odb
 # The targets check reads the partition's views from CHECK_TARGETS_BANK_VIEWS (default: the base
 # revision's); release 1.1's revisions pass their own. The ECO revision of release 1.0 keeps the base's.
+# It reads the IR drop of the revision's sign-off reports through the folder of links.
 LAYOUT_CHECKS_SIGNOFF = $(LAYOUT_CHECKS_DIR)/signoff
 LAYOUT_CHECKS = CHECKS_DIR=$(LAYOUT_CHECKS_DIR) SCAN_SHIFT_BANK_DB=$(word 1,$(LAYOUT_CHECKS_RESULTS)) \
   SCAN_SHIFT_TOP_DB=$(word 2,$(LAYOUT_CHECKS_RESULTS)) CHECK_TARGETS_BANK_DB=$(word 1,$(LAYOUT_CHECKS_RESULTS)) \
   CHECK_TARGETS_TOP_DB=$(word 2,$(LAYOUT_CHECKS_RESULTS)) CHECK_TARGETS_WORK=$(LAYOUT_CHECKS_DIR)/targets \
-  FLAT_TIMING_WORK=$(LAYOUT_CHECKS_DIR)/flat_timing FLAT_TIMING_SOURCE=signoff FLAT_TIMING_SIGNOFF_DIR=$(LAYOUT_CHECKS_SIGNOFF)
+  FLAT_TIMING_WORK=$(LAYOUT_CHECKS_DIR)/flat_timing FLAT_TIMING_SOURCE=signoff FLAT_TIMING_SIGNOFF_DIR=$(LAYOUT_CHECKS_SIGNOFF) \
+  CHECK_TARGETS_SIGNOFF_DIR=$(LAYOUT_CHECKS_SIGNOFF)
 .PHONY: own-checks-eco own-checks-eco-run own-checks-ready-run own-checks-ready-eco-run own-checks-layouts-run
 own-checks-eco: layout-top-eco
 	@$(MAKE) --no-print-directory own-checks-eco-run

@@ -163,7 +163,7 @@ def main():
     # IR drop shares from sign-off's reports; the levels' drops add up
     drops = {}
     for level, share in (("mshr_bank", 1.0), ("purchasel_mshr", 2.0)):
-        report = PROJECT / "build/signoff" / level / "report.json"
+        report = Path(os.environ.get("CHECK_TARGETS_SIGNOFF_DIR", PROJECT / "build/signoff")) / level / "report.json"
         if not report.exists():
             item(f"IR drop {level}", False, f"no sign-off report {report.relative_to(PROJECT)}")
             continue
