@@ -228,8 +228,17 @@ func FF     setup +186.9 ps, setup +186.5 ps,
 =========== ================ ===============
 
 The targets check failed before judging, on ``no partition timing view
-.../mshr_bank/views/mshr_bank_slow.lib``: it reads the base revision's partition views and has no
-setting for another revision's.
+.../mshr_bank/views/mshr_bank_slow.lib``: it read the base revision's partition views and sign-off
+reports. With ``CHECK_TARGETS_BANK_VIEWS`` and ``CHECK_TARGETS_SIGNOFF_DIR`` (commits 4be945a and the
+next, which the own-check targets now pass), ``make check-targets`` on each revision of release 1.1::
+
+   PASS  SLVT share mshr_bank         2599 of 24112 cells, 10.8% (at most 35%, 6_final)
+   PASS  SLVT share purchasel_mshr    4326 of 44755 cells, 9.7% (at most 35%, 6_final)
+   PASS  SLVT share chip              14722 of 141203 cells, 10.4% (at most 35%)
+   PASS  IR drop total                2.28% from the bumps to the partition's cells (at most 3%)
+   CHECK TARGETS PASS
+
+(the same lines for the ECO revision). The own-check targets themselves were not run again.
 
 ``make gds-base-layers`` on the two top GDS files (``ready_final`` against ``ready_eco``) found every
 one of the 16 layers that the partition's comparison judges equal, and failed on layer 31/0, which

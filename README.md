@@ -151,9 +151,11 @@ holds no row for release 1.0's levels.
   existing clock leaves and scan chains; the spares join the tree but not the chains. Stitching them
   into the chains in the base needs a new placement stage and routes of both levels, and was not
   started. In the same runs FLAT TIMING PASS on both revisions of release 1.1 (func setup +12.3 ps and
-  +9.9 ps at SS, hold +2.1 ps and +3.7 ps), and CHECK TARGETS failed before judging anything, as the
-  check reads the partition's views from the base revision's folder (`no partition timing view
-  .../mshr_bank/views/mshr_bank_slow.lib`); it has no setting for another revision's views yet.
+  +9.9 ps at SS, hold +2.1 ps and +3.7 ps). CHECK TARGETS first failed before judging, as it read the
+  partition's views and the sign-off reports of the base revision; with settings for another revision's
+  (`CHECK_TARGETS_BANK_VIEWS`, `CHECK_TARGETS_SIGNOFF_DIR`, which the own-check targets now pass),
+  `make check-targets` on both revisions of release 1.1 gives CHECK TARGETS PASS (SLVT 10.8% partition,
+  9.7% top, 10.4% chip; channels 5.4 um; IR drop 2.28% in all).
 - Listed miss: `make gds-base-layers` on release 1.1's two top GDS files found the 16 layers below M1
   that the partition's comparison judges equal, and failed on layer 31/0, which both files hold and
   which is not in the script's table of the kit's layers (the partition's GDS has no such layer). What
