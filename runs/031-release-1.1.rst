@@ -246,3 +246,10 @@ both files hold and the script's table of the kit's layers lacks::
 
    FAIL  31/0    unknown layer in A and B, not in the kit's layer table
    GDS BASE LAYERS FAIL: 31/0 unknown
+
+.. image:: 031-top-spares.png
+
+The final ECO-ready top (``ready_final``) with its 21 spare clusters highlighted in green
+(``make spare-pictures``): the four partitions (blue), the 16 response RAMs in two rows of the
+spine's west half, and the clusters along the spine from the port buffers at the west end to the
+memory port and configuration at the east end.
