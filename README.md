@@ -134,8 +134,8 @@ holds no row for release 1.0's levels.
   the Tcl procedures that take a pool cell and reuse a routed cell in `eco/edit.py`, the hold buffers from
   the pool and the new ones in `flow/common/repair.tcl`, and the content stamps of `mk/eco_ready.mk` and
   `mk/revision.mk`. The top's spare cells add two: the head of the two levels' spare files
-  (`flow/*/spares.tcl`, which name each level's mix), and the release-1.1 sign-off targets, which have the
-  shape of release 1.0's.
+  (`flow/*/spares.tcl`, which name each level's mix), the release-1.1 sign-off targets, which have the
+  shape of release 1.0's, and the ECO-ready top's second and third rounds in `mk/ready.mk`.
 - Mutant survivors that no port can reach are listed with their reasons in tb/README.rst.
 - Release 1.1 is open. Every level of both revisions gives SIGNOFF PASS in run 031, built in one fresh
   clone stage by stage. Not done: one `make signoff-1.1` from a fresh clone (about five hours),
