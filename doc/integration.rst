@@ -268,8 +268,10 @@ its core and from 183.06 to 183.54 mW with the four partitions (run 031).
 All four levels of release 1.1 give SIGNOFF PASS in run 031: the ECO-ready partition (setup +12.3 ps,
 hold +5.8 ps), its metal-only ECO (+15.4 ps, +6.3 ps), the ECO-ready top (+6.3 ps, +4.6 ps, clock-pin
 slew 46.6 ps at TT) and the ECO top (+2.8 ps, +4.6 ps; 0 cells added, removed, moved or resized and
-0 nets rerouted at the top). Release 1.1's own checks and hand-off have not run, so release 1.0 is
-the one to integrate until they have.
+0 nets rerouted at the top). ``make handoff`` wrote both revisions of release 1.1 from run 031's
+layouts (commit 29973c5, ``HANDOFF PASS``, 22 files each). Release 1.1's own checks fail (its spare
+flops are in no scan chain) and it has not been rebuilt by one ``make signoff``, so release 1.0 is the
+one to integrate until it is released.
 
 Misses that stand
 -----------------

@@ -253,3 +253,12 @@ The final ECO-ready top (``ready_final``) with its 21 spare clusters highlighted
 (``make spare-pictures``): the four partitions (blue), the 16 response RAMs in two rows of the
 spine's west half, and the clusters along the spine from the port buffers at the west end to the
 memory port and configuration at the east end.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_REVISION=ready`` and ``HANDOFF_REVISION=ready_eco`` in the same tree, at commit
+29973c5 with the tree clean, each built or confirmed its revision's layouts and wrote its views::
+
+   HANDOFF PASS: revision ready, 22 files
+   HANDOFF PASS: revision ready_eco, 22 files

@@ -141,7 +141,8 @@ holds no row for release 1.0's levels.
   clone stage by stage. Not done: one `make signoff-1.1` from a fresh clone (about five hours),
   passing own checks on release 1.1's layouts, a passing `make gds-base-layers-1.1` at the top (it
   passed at the partition),
-  `make handoff` for revisions ready and ready_eco, and the README's release section for 1.1.
+  and the README's release section for 1.1. `make handoff` wrote both revisions from run 031's layouts
+  at commit 29973c5 (HANDOFF PASS, 22 files each, tree clean).
   `make spare-cells` ran on run 031's layouts and wrote the integration notes' table.
 - Listed miss: `make own-checks-ready-run` and `make own-checks-ready-eco-run` fail on run 031's layouts.
   SCAN SHIFT stops on the partition, `mshr_bank: the chains reach 4180 flops of 4195`: the 15 spare
