@@ -20,8 +20,9 @@ TARGETS) pass on both revisions' layouts. Figures name their run; runs/runs.rst 
 
 **Release 1.1, an ECO-ready base whose ECO stepping changes only metal and vias: all four levels give
 SIGNOFF PASS (run 031), but it is not released.** It was built from the RTL in one fresh clone, stage by
-stage as the work landed, not by one `make signoff-1.1`, and its own checks and hand-off have not run.
-`make signoff` still builds release 1.0.
+stage as the work landed, not by one `make signoff-1.1`. Its own checks fail: SCAN SHIFT finds the spare
+flops outside the scan chains (listed under Open); flat timing and the targets pass. `make handoff` wrote
+both revisions, ready and ready_eco (HANDOFF PASS, 22 files each). `make signoff` still builds release 1.0.
 
 - The ECO-ready partition (variant `ready`, `make layout-bank-ready`) holds the release-1.0 ECO's 244
   cells, those on paths with under 50 ps in the SLVT flavour, and 195 spare cells: SIGNOFF PASS, 29
