@@ -42,15 +42,17 @@ proc spare_create {name master_name x y} {
   return $inst
 }
 
-# Inputs of a spare cell that a tie takes: every signal input but a flop's clock
+# Inputs of a spare cell that a tie takes: every signal input but a flop's
+# clock and scan pins, which spare_flop connects
 proc spare_inputs {inst} {
   set pins {}
+  set sequential [[$inst getMaster] isSequential]
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
       continue
     }
-    if {[$mterm getName] eq "CLK"} {
+    if {$sequential && [$mterm getName] in {CLK SE SI}} {
       continue
     }
     lappend pins $iterm
@@ -100,11 +102,57 @@ proc spare_tie {iterms} {
 }
 
 # Connect a spare flop's clock to the clock port's net, so that the tree
-# takes it as a sink; its scan pins stay tied until it joins a chain
-proc spare_clock {inst} {
+# takes it as a sink, and its scan enable to the scan enable port's net, as
+# every other scan flop's. Its scan input stays open here: the spares are
+# placed ahead of the chains, and the stitch takes each spare flop into the
+# chain that passes it, so that a used spare needs no scan change.
+proc spare_flop {inst} {
   set block [ord::get_db_block]
-  set clock [[$block findBTerm $::spare_clock_port] getNet]
-  [$inst findITerm CLK] connect $clock
+  foreach {pin port} [list CLK $::spare_clock_port SE scan_en] {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "spares: no net on port $port for [$inst getName]/$pin"
+    }
+    [$inst findITerm $pin] connect [$bterm getNet]
+  }
+}
+
+# Return the cell that drives a net, or NULL
+proc spare_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Stop if a chain ends on a spare flop, through the port buffers: the scan
+# output would be the spare's only load, and the ECO generator and the
+# equivalence cut take a spare flop whose output drives no more than scan
+# inputs for unused. Returns the number of scan outputs read.
+proc spare_chain_ends {} {
+  set block [ord::get_db_block]
+  set outputs 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    incr outputs
+    set driver [spare_driver [$bterm getNet]]
+    while {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [spare_driver $net]}]
+    }
+    if {$driver ne "NULL" && [string match spare_* [$driver getName]]} {
+      error "spares: [$bterm getName] is driven by spare flop [$driver getName]"
+    }
+  }
+  if {$outputs == 0} {
+    error "spares: no scan output port"
+  }
+  puts "spares: no chain of $outputs scan outputs ends on a spare flop"
+  return $outputs
 }
 
 # Split the placed cells whose names match a pattern into groups by k-means
@@ -172,7 +220,7 @@ proc spare_clusters {name pattern count} {
         set inst [spare_create "spare_${name}${index}_[string tolower $short]_$copy" $master $x $y]
         incr ::spare_cell_count
         if {[[$inst getMaster] isSequential]} {
-          spare_clock $inst
+          spare_flop $inst
         }
         lappend inputs {*}[spare_inputs $inst]
       }
