@@ -187,10 +187,15 @@ cell (TIELOx1) placed among its loads. A tie takes at most eight pins within
 10 um of the first, so that taking one cell leaves the others tied and the
 tie nets stay short. A spare flop's clock pin is on the partition's clock
 net before the tree is built, so it is a sink of the tree like every other
-flop, and using it changes no clock wire. Its D, SI and SE pins are tied
-low, so it holds 0 in both modes. A fix that uses it joins it to a scan chain
-by metal: the chains are stitched to at most 480 flops, under the
-specification's 500.
+flop, and using it changes no clock wire. Its D pin is tied low and its SE
+is on ``scan_en``, as every scan flop's. The placement hook places the spare
+and pre-placed cells before it stitches the chains, so the stitch by
+location takes each spare flop into the chain that passes it: the chains
+hold every flop of the level, at most 480 each, under the specification's
+500. The hook stops if a chain would end on a spare flop, since the scan
+output would then be the spare's only load (``make spare-chain-case`` shows
+that stop). An unused spare flop holds 0 in functional mode and shifts like
+any other; a fix that uses it changes only its D net and its QN loads.
 
 Top-level spare cells
 ---------------------
@@ -237,8 +242,8 @@ That is 294 spare cells and 84 tie cells, 1.0% of the top's 29,543 logic cells
 (1.3% with the ties). Ties, the flops' clock and scan pins, and the chains
 follow the partition's rules above: every input on a TIELOx1 that takes at
 most eight pins within 10 um, spare flops on the top's clock net before the
-tree so that they are its sinks, D, SI and SE tied low until a fix joins them
-to a chain by metal (the top's chains are stitched to 480 flops at most).
+tree so that they are its sinks, D tied low, SE on ``scan_en``, and each
+stitched into the top chain that passes it (480 flops a chain at most).
 ``make spare-cells`` lists every spare cell of both levels with its place and
 use, and writes the cluster table of the integration notes
 (``doc/spare_cells.rst``).
@@ -253,7 +258,8 @@ as above and then maps it onto cells that stand in the layout already: the
 the ties ``spare_tie_<n>`` (pin ``L``, net ``spare_tie_<n>_lo``).
 
 The pool is every ``ready_*`` and ``spare_*`` cell whose outputs drive
-nothing, the ``spare_tie_*`` cells excepted. A new cell of the edit is mapped
+nothing but scan inputs (a spare flop drives the next flop's SI in its
+chain), the ``spare_tie_*`` cells excepted. A new cell of the edit is mapped
 onto a pool cell by this rule:
 
 * The pool cell has the same logic function and the same pins. The function
@@ -289,11 +295,12 @@ netlist when ``ECO_PLACEMENT`` names a file.
 
 ``make eco-edit-ready-check`` applies the edit alone and proves it against the
 ECO netlist as ``make eco-edit-check`` does. The cut of the edited netlist
-leaves out the ``ready_*`` and ``spare_*`` cells that drive nothing
-(``cut.py --unused``). Without that the 15 spare flops would add registers
-that the ECO netlist lacks, and ABC compares only networks with the same
-inputs. These cells' inputs are tied and their outputs float, so no proved
-point depends on them. ``make eco-edit-ready-fault`` leaves the NAND2 cells
+leaves out the ``ready_*`` and ``spare_*`` cells that drive nothing but
+scan inputs (``cut.py --unused``). Without that the 15 spare flops would add
+registers that the ECO netlist lacks, and ABC compares only networks with the
+same inputs. These cells' inputs are tied, and their outputs float or reach
+only the next flop's SI, which the cut does not read (it compares the
+function with SE low), so no proved point depends on them. ``make eco-edit-ready-fault`` leaves the NAND2 cells
 out of the pool (``--pool-exclude 'NAND2x*'``) and passes when the generator
 stops on that shortfall. On the ECO-ready partition of run 030 the edit gives:
 

@@ -37,13 +37,14 @@ def main():
             elif not any(bit.startswith(prefix) for prefix in args.exclude):
                 outputs.append(bit)
 
-    # Leave out spare cells that drive nothing, whose flops would add state that the other side lacks
+    # Leave out spare cells that drive nothing but scan inputs, whose flops would add state that the
+    # other side lacks; a spare flop in a scan chain drives the next flop's SI, which D-mode ignores
     unused = set()
     for name, (cell_name, pins) in netlist.instances.items():
         cell = cells.get(cell_name)
         if cell is None or not any(fnmatch.fnmatchcase(netlist.database_name(name), pattern) for pattern in args.unused):
             continue
-        if not any(circuit.loads.get(bits[0]) for pin, bits in pins.items() if pin in cell.outputs and bits):
+        if not any(circuit.functional_loads(bits[0]) for pin, bits in pins.items() if pin in cell.outputs and bits):
             unused.add(name)
     if args.unused:
         print(f"cut: {args.netlist}: {len(unused)} unused cells left out")

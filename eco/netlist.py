@@ -454,6 +454,21 @@ class Circuit:
     def cell_of(self, instance):
         return self.cells[self.netlist.instances[instance][0]]
 
+    def functional_loads(self, net):
+        """Loads of a net that the function reads: every load but a flop's scan input.
+
+        A flop takes D while SE is low, which is the function that the netlists compare. A spare flop
+        in a scan chain drives only the next flop's SI, so its state is unobservable in that mode.
+        """
+        loads = []
+        for instance, pin in self.loads.get(net, []):
+            if pin == "SI" and instance in self.netlist.instances:
+                cell = self.cells.get(self.netlist.instances[instance][0])
+                if cell is not None and cell.kind == "flop" and "SE" in cell.inputs:
+                    continue
+            loads.append((instance, pin))
+        return loads
+
     def node(self, net):
         """Node of a net, from the leaves up."""
         if net in self.net_node:

@@ -161,3 +161,18 @@ spare-pictures:
 	  cp $(FLOW_WORK)/reports/asap7/$$level/$$variant/6_final.png $(PICTURE_DIR)/$${level}_spares.png || exit 1; \
 	  echo "spare-pictures: $(PICTURE_DIR)/$${level}_spares.png"; \
 	done
+
+# The placement hook's chain-end test, seen to stop on a chain that ends on a spare flop
+SPARE_CHAIN_CASE = $(CURDIR)/build/checks/spare_chain_case
+.PHONY: spare-chain-case spare-chain-case-run
+spare-chain-case: layout-bank-ready
+	@$(MAKE) --no-print-directory spare-chain-case-run
+spare-chain-case-run:
+	@mkdir -p $(SPARE_CHAIN_CASE)
+	@if PROJECT_DIR=$(CURDIR) CASE_SOURCE=$(READY_BANK_RESULTS)/3_place.odb \
+	    openroad -no_init -no_splash -threads 1 -exit tests/cases/spare_chain_end.tcl > $(SPARE_CHAIN_CASE)/case.log 2>&1; then \
+	  cat $(SPARE_CHAIN_CASE)/case.log; echo "CASE FAIL: the chain-end test passed a chain that ends on a spare flop"; exit 1; fi
+	@grep '^case:\|spares:' $(SPARE_CHAIN_CASE)/case.log | tail -n 4
+	@grep -q 'spares: scan_out\[0\] is driven by spare flop' $(SPARE_CHAIN_CASE)/case.log \
+	  || { echo "CASE FAIL: the chain-end test failed, but not on the spare flop"; exit 1; }
+	@echo "CASE PASS: the chain-end test stops on a chain that ends on a spare flop"

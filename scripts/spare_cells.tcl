@@ -1,15 +1,16 @@
 # Spare and ECO-ready cells of a final layout: where they stand and whether a revision uses them
 #
 # Reads SPARE_DB and writes SPARE_TABLE, one row per spare_, ready_ and spare_tie_ cell: name, cluster,
-# master, place (um, lower left) and use. A cell is used when one of its outputs drives a load; a tie
-# counts the spare inputs that it still holds. The summary lists each cluster's centre and cells.
+# master, place (um, lower left) and use. A cell is used when one of its outputs drives a load other
+# than a scan flop's SI (a spare flop stands in a scan chain while unused); a tie counts the spare
+# inputs that it still holds. The summary lists each cluster's centre and cells.
 # Generated tables are written by make spare-cells; see doc/integration.rst.
 
 read_db $::env(SPARE_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Loads of a cell's outputs, other than the cell's own pins
+# Loads of a cell's outputs, other than the cell's own pins and the next scan flop's SI
 proc spare_loads {inst} {
   set loads 0
   foreach iterm [$inst getITerms] {
@@ -21,9 +22,13 @@ proc spare_loads {inst} {
       continue
     }
     foreach other [$net getITerms] {
-      if {[$other getInst] ne $inst} {
-        incr loads
+      if {[$other getInst] eq $inst} {
+        continue
       }
+      if {[[$other getMTerm] getName] eq "SI" && [[[$other getInst] getMaster] isSequential]} {
+        continue
+      }
+      incr loads
     }
     incr loads [llength [$net getBTerms]]
   }
