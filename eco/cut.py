@@ -38,16 +38,27 @@ def main():
                 outputs.append(bit)
 
     # Leave out spare cells that drive nothing but scan inputs, whose flops would add state that the
-    # other side lacks; a spare flop in a scan chain drives the next flop's SI, which D-mode ignores
+    # other side lacks; a spare flop in a scan chain drives the next flop's SI, which the cut does not
+    # read (it compares the function with SE low), directly or through hold buffers. Those buffers
+    # are left out with it, so that no gate of the cut reads a net without a driver; no gate whose
+    # outputs reach only scan inputs feeds a compared point.
     unused = set()
+    scan_gates = set()
     for name, (cell_name, pins) in netlist.instances.items():
         cell = cells.get(cell_name)
-        if cell is None or not any(fnmatch.fnmatchcase(netlist.database_name(name), pattern) for pattern in args.unused):
+        if cell is None or not args.unused:
+            continue
+        if cell.kind == "gate" and circuit.scan_only(name):
+            if any(circuit.loads.get(bits[0]) for pin, bits in pins.items() if pin in cell.outputs and bits):
+                scan_gates.add(name)
+        if not any(fnmatch.fnmatchcase(netlist.database_name(name), pattern) for pattern in args.unused):
             continue
         if not any(circuit.functional_loads(bits[0]) for pin, bits in pins.items() if pin in cell.outputs and bits):
             unused.add(name)
     if args.unused:
-        print(f"cut: {args.netlist}: {len(unused)} unused cells left out")
+        print(f"cut: {args.netlist}: {len(unused)} unused cells left out,"
+              f" and {len(scan_gates - unused)} gates that drive only scan inputs")
+        unused |= scan_gates
 
     # Replace each register, clock gate and macro by inputs for its outputs and outputs for its inputs
     for name, (cell_name, pins) in sorted(netlist.instances.items()):

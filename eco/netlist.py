@@ -455,19 +455,34 @@ class Circuit:
         return self.cells[self.netlist.instances[instance][0]]
 
     def functional_loads(self, net):
-        """Loads of a net that the function reads: every load but a flop's scan input.
+        """Loads of a net that the function reads: every load but a flop's scan input, and but a gate
+        whose outputs reach only scan inputs (a hold buffer of a scan path).
 
         A flop takes D while SE is low, which is the function that the netlists compare. A spare flop
-        in a scan chain drives only the next flop's SI, so its state is unobservable in that mode.
+        in a scan chain drives only the next flop's SI, directly or through hold buffers, so its state
+        is unobservable in that mode.
         """
+        if not hasattr(self, "_functional"):
+            self._functional = {}
+        if net in self._functional:
+            return self._functional[net]
         loads = []
         for instance, pin in self.loads.get(net, []):
-            if pin == "SI" and instance in self.netlist.instances:
+            if instance in self.netlist.instances:
                 cell = self.cells.get(self.netlist.instances[instance][0])
-                if cell is not None and cell.kind == "flop" and "SE" in cell.inputs:
+                if cell is not None and cell.kind == "flop" and pin == "SI" and "SE" in cell.inputs:
+                    continue
+                if cell is not None and cell.kind == "gate" and self.scan_only(instance):
                     continue
             loads.append((instance, pin))
+        self._functional[net] = loads
         return loads
+
+    def scan_only(self, instance):
+        """Whether a gate's outputs drive nothing that the function reads."""
+        cell_name, pins = self.netlist.instances[instance]
+        cell = self.cells[cell_name]
+        return not any(self.functional_loads(bits[0]) for pin, bits in pins.items() if pin in cell.outputs and bits)
 
     def node(self, net):
         """Node of a net, from the leaves up."""
