@@ -37,6 +37,13 @@ BASE_LAYERS = {
 # which a metal-only revision may change or which carry no device
 OTHER_LAYERS = {19, 20, 21, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 75, 80, 85, 90, 95, 96, 101, 235}
 
+# Layers that the flow's stream step draws from the DEF and no mask takes.
+# The kit's .lyt has the DEF reader produce placement blockages on a layer
+# named PLACEMENT_BLK, which the layer properties do not number; the stream
+# wrote it as 31/0, the top's one soft placement blockage (the west channel).
+# These layers are listed but not compared.
+STREAM_LAYERS = {31: "PLACEMENT_BLK"}
+
 MAX_THREADS = 2
 
 failures = []
@@ -169,6 +176,10 @@ def main():
     layers_b = drawn_layers(layout_b, cell_b)
     drawn = sorted(set(layers_a) | set(layers_b))
     for key in drawn:
+        if key[0] in STREAM_LAYERS:
+            where = "A and B" if key in layers_a and key in layers_b else ("A" if key in layers_a else "B")
+            print(f"note  {key[0]}/{key[1]:<4} {STREAM_LAYERS[key[0]]} in {where}: drawn by the stream step, no mask, not compared")
+            continue
         if key[0] not in BASE_LAYERS and key[0] not in OTHER_LAYERS:
             where = "A and B" if key in layers_a and key in layers_b else ("A" if key in layers_a else "B")
             print(f"FAIL  {key[0]}/{key[1]:<4} unknown layer in {where}, not in the kit's layer table")
