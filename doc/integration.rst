@@ -256,8 +256,11 @@ variants ``ready_final`` and ``ready_eco``, and the partition views are read fro
 * The top holds 21 clusters of 14 spare cells (294) with 84 tie cells, and no pre-placed cell, since
   the ECO changes no top cell.
 * Every spare input sits on a ``TIELOx1`` of its cluster, at most eight inputs a tie within 10 um.
-  A spare flop (``SDFHx1``, LVT) is a sink of its level's clock tree, with D, SI and SE tied low, so
-  it holds 0; a fix that uses it joins it to a scan chain by metal (chains hold at most 480 flops).
+  A spare flop (``SDFHx1``, LVT) is a sink of its level's clock tree with D tied low and SE on
+  ``scan_en``, and stands in the scan chain that passes it (chains hold at most 480 flops), so it
+  holds 0 in functional mode and shifts like any other flop; a fix that uses it changes only its D net
+  and its QN loads. (In run 031's layouts the spare flops' SI and SE were tied and they were in no
+  chain; the flow stitches them since run 032.)
 * The table *Spare cells of release 1.1* lists each cluster with its centre, cells and mix, and
   ``make spare-cells`` writes every cell with its place and use into ``build/spares``.
 

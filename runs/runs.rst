@@ -369,3 +369,21 @@ in this folder under its number.
      - 0
      - DRC and LVS pass; frozen with base_layers; 0 cells added, removed, moved or resized
      - 68.82%
+   * - 032
+     - mshr_bank, ECO-ready base with the 15 spare flops stitched into the 9 scan chains (4,195 flops)
+     - routed, GDS, sign-off whole: SIGNOFF PASS, 29 checks
+     - +19.0
+     - 0
+     - +8.1
+     - 0
+     - DRC and LVS pass, 0 router violations; IR 0.86%
+     - 55.80%
+   * - 032
+     - mshr_bank, metal-only ECO on run 032's ECO-ready partition (run 031's edit)
+     - routed (every net, both rounds), GDS, sign-off whole: SIGNOFF PASS, 30 checks
+     - +17.2
+     - 0
+     - +7.7
+     - 0
+     - DRC and LVS pass, 0 router violations; base layers equal to the ECO-ready GDS
+     - 0 cells added, removed, moved or resized; 1 hold buffer from the pool

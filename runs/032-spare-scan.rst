@@ -1,0 +1,108 @@
+032: Release 1.1 with the spare flops in the scan chains
+=========================================================
+
+Run 031's layouts of release 1.1 gave SIGNOFF PASS at all four levels, but SCAN SHIFT failed on them:
+the spare flops (15 a partition, 42 at the top) were sinks of the clock tree with D, SI and SE tied
+low, in no scan chain. Issue 18 asks that a level's new flops join its clock leaves and scan chains.
+
+What changed (commits ea2934a and the three after it)
+-----------------------------------------------------
+
+* Both levels' placement hooks of the ECO-ready base (``flow/mshr_bank/place_ready.tcl`` and
+  ``flow/purchasel_mshr/place_ready.tcl``) now place the spare and pre-placed cells first and then run
+  the base's hook, which stitches the chains by location and buffers the ports. The stitch takes every
+  scan flop of the level, so each spare flop joins the chain that passes it.
+* A spare flop's SE goes to ``scan_en`` and its clock to ``clk`` before the tree, as before; only D is
+  tied low (``spare_flop`` in ``flow/common/spares.tcl``).
+* ``spare_chain_ends`` stops the hook if a chain would end on a spare flop, through the port buffers:
+  the scan output would then be the spare's only load. ``make spare-chain-case`` hands the last flop's
+  net of chain 0 to a spare flop in the placed partition and sees it stop::
+
+     Error: spare_chain_end.tcl, 32 spares: scan_out[0] is driven by spare flop spare_request1_sdfhx1_0
+     CASE PASS: the chain-end test stops on a chain that ends on a spare flop
+
+* The ECO generator's pool, the equivalence cut's ``--unused`` and ``make spare-cells`` count a cell as
+  unused when its outputs drive nothing but scan inputs: the next flop's SI, directly or through the
+  hold buffers of a scan path (``Circuit.functional_loads`` in ``eco/netlist.py``). The first form took
+  only a direct SI for a scan input, and the generator stopped on the partition of this run::
+
+     eco edit: the netlists' registers differ, e.g. ['spare_fill0_sdfhx1_0', 'spare_lookup1_sdfhx1_0', ...]
+
+  since 7 of the 15 spare flops reach the next SI through hold buffers. The cut also leaves out every
+  gate whose outputs reach only scan inputs, so that no gate of the cut reads a net without a driver;
+  the cut compares the function with SE low and reads no SI.
+
+The run
+-------
+
+A copy of run 031's tree (synthesis and floorplans kept, their scripts unchanged), at the commits
+above, 14 threads for the partition, then 11 for the top beside 4 for the partition's ECO rounds. The
+flow restarted each level from global placement, whose scripts changed.
+
+The ECO-ready partition (``make layout-bank-ready``, 21 min at 14 threads)::
+
+   spares: 1 clusters over u_read_port.*, 195 spare cells and 154 ties so far
+   Scan: scan_in[0] to scan_out[0] through 466 flops
+   ...
+   Scan: scan_in[8] to scan_out[8] through 467 flops
+   spares: no chain of 9 scan outputs ends on a spare flop
+
+Nine chains of 466 or 467 flops take all 4,195 (run 031: 464 or 465, 4,180). Routed with 0
+violations. ``signoff run signoff/mshr_bank_ready.toml``::
+
+   SIGNOFF PASS mshr_bank-ready: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The metal-only ECO partition (``make layout-bank-ready-eco``, 1 h 35 min at four threads beside the
+top's flow) wrote run 031's edit and proved it::
+
+   ECO edit: 0 cells added, 0 removed, 13 reused, 237 pool cells taken, 26 retired, 91 tie nets changed, 161 pins moved, 674 nets touched
+   ECO EQUIV PASS: 9039 points proved
+   cut: build/eco/edit_ready/mshr_bank_edited.v: 341 unused cells left out, and 296 gates that drive only scan inputs
+
+Round 2 took one hold buffer from the pool (``ready_eco_eco_63838`` at
+``u_sequencer.drain_credit_q``), as in run 031. Both rounds routed every net with 0 violations.
+``signoff run signoff/mshr_bank_ready_eco.toml``::
+
+   SIGNOFF PASS mshr_bank-ready_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make gds-base-layers`` on the two partitions' GDS: ``GDS BASE LAYERS PASS: 16 layers equal``.
+
+============================ ======================== ========================
+Figure                       ECO-ready partition      Metal-only ECO partition
+============================ ======================== ========================
+Setup at SS                  +19.0 ps (031: +12.3)    +17.2 ps (031: +15.4)
+Hold at FF                   +8.1 ps (031: +5.8)      +7.7 ps (031: +6.3)
+Hold at SS                   +21.0 ps                 +21.8 ps
+Utilization                  55.80%                   55.80%
+Wire length                  163,888 um               167,171 um
+Vias                         263,417                  265,636
+Power at TT                  19.329 mW                19.351 mW
+Leakage at TT                0.3033 mW                0.3032 mW
+Clock-pin slew at TT         30.0 ps                  30.5 ps
+Cells added, removed, moved  n/a                      0, 0, 0, 0
+and resized
+Pre-placed cells used        n/a                      237 by the edit, 1 as a hold buffer
+Spare cells used             n/a                      0 of 195
+============================ ======================== ========================
+
+Scan at the partition, from ``make scan-shift`` on the placed partition in a scratch folder (the top
+it read was run 031's, which fails on its own spare flops)::
+
+   scan-shift: mshr_bank has 9 chains through 4195 flops (4195 own, 0 in partitions)
+
+The top's 42 spare flops joined its 16 chains in the same way (463 or 464 flops each, 7,422 in all)::
+
+   spares: no chain of 52 scan outputs ends on a spare flop
+
+The base-layer comparison of the tops
+-------------------------------------
+
+Layer 31/0, on which run 031's comparison of the two tops stopped, holds one box in each top GDS,
+(0.54, 0.54) to (18.0, 278.37) um. That is the top's one soft placement blockage in the final DEF
+(``PLACEMENT + SOFT RECT ( 540 540 ) ( 18000 278370 )``, DEF units of 1/1000 um): the kit's .lyt has
+the DEF reader produce placement blockages on a layer named ``PLACEMENT_BLK``, which the layer
+properties do not number. ``scripts/gds_base_layers.py`` now lists it and compares nothing on it.
+On run 031's two tops::
+
+   GDS BASE LAYERS PASS: 16 layers equal
+   note  31/0    PLACEMENT_BLK in A and B: drawn by the stream step, no mask, not compared

@@ -18,26 +18,29 @@ ECO top 31. Every figure of the four reports equals that of runs 026 and 027, so
 name those runs, are also run 029's. The own checks (RESET XCHECK, SCAN SHIFT, FLAT TIMING and CHECK
 TARGETS) pass on both revisions' layouts. Figures name their run; runs/runs.rst has them all.
 
-**Release 1.1, an ECO-ready base whose ECO stepping changes only metal and vias: all four levels give
-SIGNOFF PASS (run 031), but it is not released.** It was built from the RTL in one fresh clone, stage by
-stage as the work landed, not by one `make signoff-1.1`. Its own checks fail: SCAN SHIFT finds the spare
-flops outside the scan chains (listed under Open); flat timing and the targets pass. `make handoff` wrote
-both revisions, ready and ready_eco (HANDOFF PASS, 22 files each). `make signoff` still builds release 1.0.
+**Release 1.1, an ECO-ready base whose ECO stepping changes only metal and vias: not released.** Run
+031 (commit 29973c5) gave SIGNOFF PASS at all four levels, but its spare flops were in no scan chain,
+so SCAN SHIFT failed. Since commit ea2934a the ECO-ready base places its spare cells ahead of the scan
+stitch, so that every spare flop joins the chain that passes it (run 032). Run 032 has rebuilt the
+partition and its metal-only ECO with it; the two tops are being rebuilt, and their figures below are
+still run 031's, from the flow that left the spare flops out of the chains. `make signoff` still
+builds release 1.0.
 
 - The ECO-ready partition (variant `ready`, `make layout-bank-ready`) holds the release-1.0 ECO's 244
-  cells, those on paths with under 50 ps in the SLVT flavour, and 195 spare cells: SIGNOFF PASS, 29
-  checks, 55.78% utilization.
+  cells, those on paths with under 50 ps in the SLVT flavour, and 195 spare cells; its 9 chains take
+  all 4,195 flops: SIGNOFF PASS, 29 checks, setup +19.0 ps, hold +8.1 ps, 55.80% utilization (run 032).
 - Its metal-only ECO (`make layout-bank-ready-eco`) adds, removes, moves and resizes no cell and keeps
-  every layer below M1 (GDS BASE LAYERS PASS): SIGNOFF PASS, 29 checks, setup +15.4 ps, hold +6.3 ps. It
-  is the third attempt; run 030's edit missed setup by 10.4 ps.
+  every layer below M1 (GDS BASE LAYERS PASS): SIGNOFF PASS, 30 checks, setup +17.2 ps, hold +7.7 ps
+  (run 032).
 - The ECO-ready top (`make layout-top-ready`) holds 294 spare cells and is closed by the closure round
   and two more rounds (a split clock leaf, and hold buffers at the endpoints that sign-off's hold reports
-  name): SIGNOFF PASS, 29 checks, setup +6.3 ps, hold +4.6 ps, clock-pin slew 46.6 ps.
+  name): SIGNOFF PASS, 29 checks, setup +6.3 ps, hold +4.6 ps, clock-pin slew 46.6 ps (run 031).
 - The ECO top (`make layout-top-ready-eco`), the ECO-ready top around the metal-only partition with 0
-  cells added, removed, moved or resized and 0 nets rerouted: SIGNOFF PASS, 30 checks, setup +2.8 ps.
+  cells added, removed, moved or resized and 0 nets rerouted: SIGNOFF PASS, 30 checks, setup +2.8 ps
+  (run 031).
 
-runs/031-release-1.1.rst has the paths and figures, eco/README.rst both levels' spare cells and the
-metal-only edit, and the integration notes the spare-cell rules.
+runs/031-release-1.1.rst and runs/032-spare-scan.rst have the paths and figures, eco/README.rst both
+levels' spare cells and the metal-only edit, and the integration notes the spare-cell rules.
 
 ## RTL freeze
 
@@ -138,35 +141,29 @@ holds no row for release 1.0's levels.
   (`flow/*/spares.tcl`, which name each level's mix), the release-1.1 sign-off targets, which have the
   shape of release 1.0's, and the ECO-ready top's second and third rounds in `mk/ready.mk`.
 - Mutant survivors that no port can reach are listed with their reasons in tb/README.rst.
-- Release 1.1 is open. Every level of both revisions gives SIGNOFF PASS in run 031, built in one fresh
-  clone stage by stage. Not done: one `make signoff-1.1` from a fresh clone (about five hours),
-  passing own checks on release 1.1's layouts, a passing `make gds-base-layers-1.1` at the top (it
-  passed at the partition),
-  and the README's release section for 1.1. `make handoff` wrote both revisions from run 031's layouts
-  at commit 29973c5 (HANDOFF PASS, 22 files each, tree clean).
-  `make spare-cells` ran on run 031's layouts and wrote the integration notes' table.
-- Listed miss: `make own-checks-ready-run` and `make own-checks-ready-eco-run` fail on run 031's layouts.
-  SCAN SHIFT stops on the partition, `mshr_bank: the chains reach 4180 flops of 4195`: the 15 spare
-  flops of each partition (and the top's 42) are in no scan chain, since the ECO-ready base ties their SI
-  and SE and leaves them for a fix to stitch by metal. The reset X run on the stitched netlists reads
-  the netlists that the scan writer writes, so it fails with it. The issue asks that new flops join
-  existing clock leaves and scan chains; the spares join the tree but not the chains. Stitching them
-  into the chains in the base needs a new placement stage and routes of both levels, and was not
-  started. In the same runs FLAT TIMING PASS on both revisions of release 1.1 (func setup +12.3 ps and
-  +9.9 ps at SS, hold +2.1 ps and +3.7 ps). CHECK TARGETS first failed before judging, as it read the
-  partition's views and the sign-off reports of the base revision; with settings for another revision's
-  (`CHECK_TARGETS_BANK_VIEWS`, `CHECK_TARGETS_SIGNOFF_DIR`, which the own-check targets now pass),
-  `make check-targets` on both revisions of release 1.1 gives CHECK TARGETS PASS (SLVT 10.8% partition,
-  9.7% top, 10.4% chip; channels 5.4 um; IR drop 2.28% in all).
-- Listed miss: `make gds-base-layers` on release 1.1's two top GDS files found the 16 layers below M1
-  that the partition's comparison judges equal, and failed on layer 31/0, which both files hold and
-  which is not in the script's table of the kit's layers (the partition's GDS has no such layer). What
-  layer 31/0 is was not looked up; the script fails on an unknown layer by design. `make signoff` becomes release 1.1's
-  once that clean run passes. The ECO-ready top's setup room is +6.3 ps (release 1.0: +19.9 ps) and the
-  ECO top's +2.8 ps; the worst paths were not compared with release 1.0's. The top needed two rounds
-  after its closure round: the closure round's route left one clock leaf's far sinks at 78 ps at TT,
-  and the rounds read PE input hold paths with 30 ps to spare where sign-off read them 5 ps short, since
-  they count input budgets from different registers.
+- Release 1.1 is open. Run 032 rebuilds it with the spare flops in the scan chains: the partition and
+  its metal-only ECO pass sign-off (above); the ECO-ready top, the ECO top, their sign-offs, both
+  revisions' own checks and the tops' base-layer comparison on run 032's layouts are not done yet. Not
+  done either: one `make signoff-1.1` from a fresh clone (about five hours), the README's release
+  section for 1.1, and `make handoff` and `make spare-cells` on run 032's layouts (they ran on run 031's
+  at commit 29973c5: HANDOFF PASS, 22 files each). `make signoff` becomes release 1.1's once that clean
+  run passes.
+- Listed miss (run 031, cured in the flow since ea2934a, open until run 032's own checks pass): `make
+  own-checks-ready-run` and `make own-checks-ready-eco-run` failed on run 031's layouts. SCAN SHIFT
+  stopped on the partition, `mshr_bank: the chains reach 4180 flops of 4195`, since the spare flops
+  were in no chain, and the reset X run on the stitched netlists failed with it. In the same runs FLAT
+  TIMING PASS on both revisions (func setup +12.3 ps and +9.9 ps at SS, hold +2.1 ps and +3.7 ps), and
+  `make check-targets` with the revision's views and sign-off reports gave CHECK TARGETS PASS on both
+  (SLVT 10.8% partition, 9.7% top, 10.4% chip; IR drop 2.28% in all).
+- `make gds-base-layers` on run 031's two top GDS files first failed on layer 31/0. It is the top's soft
+  placement blockage, which the stream step draws from the DEF on a layer that the kit's layer table
+  does not number; the script now lists it without comparing it, and gives GDS BASE LAYERS PASS on the
+  16 layers below M1 (run 032's record).
+- The ECO-ready top's setup room in run 031 is +6.3 ps (release 1.0: +19.9 ps) and the ECO top's +2.8
+  ps; the worst paths were not compared with release 1.0's. The top needed two rounds after its closure
+  round: the closure round's route left one clock leaf's far sinks at 78 ps at TT, and the rounds read
+  PE input hold paths with 30 ps to spare where sign-off read them 5 ps short, since they count input
+  budgets from different registers.
 
 ## Using the repository
 
@@ -187,6 +184,7 @@ holds no row for release 1.0's levels.
 | `make layout-bank-ready`, `make layout-bank-ready-eco` | release 1.1: the ECO-ready partition with the release-1.0 ECO's cells and spare cells (variant ready), and the metal-only ECO on it in two rounds (variants ready_eco_edit, ready_eco) |
 | `make layout-top-ready`, `make layout-top-ready-eco` | release 1.1: the ECO-ready top with spare cells around the ECO-ready partition, closed by the closure round (variants ready, ready_closure), and that layout around the metal-only ECO partition (variant ready_eco) |
 | `make signoff-1.1` | release 1.1's four layouts, their sign-offs and both revisions' own checks, with a summary as `make signoff` writes it |
+| `make spare-chain-case` | the ECO-ready partition's placement hook, seen to stop on a scan chain that ends on a spare flop |
 | `make spare-cells`, `make spare-pictures` | every spare and ECO-ready cell of release 1.1's layouts with its place and use (build/spares, and the table of doc/spare_cells.rst); pictures of the final layouts with them highlighted |
 | `make eco-edit-ready-check` | the metal-only edit on the ECO-ready partition and its equivalence proof; `make eco-edit-ready-fault` must fail on a pool without NAND2 |
 | `make gds-base-layers` | every layer below M1 of two GDS files (`GDS_BASE_A`, `GDS_BASE_B`) compared with KLayout; `make gds-base-layers-case` must fail on a moved cell; `make gds-base-layers-1.1` compares release 1.1's two revisions at both levels |
