@@ -17,8 +17,10 @@ def main():
         "",
         "Each cluster's centre is the mean of its cells' lower-left corners, in um from the level's",
         "origin (the partition's own origin for mshr_bank; every copy holds the same cells). Used counts",
-        "are those of the metal-only ECO revision. Every free input sits on a TIELOx1 of its cluster.",
-        "build/spares/LEVEL_VARIANT.tsv lists every cell with its place.",
+        "are those of the metal-only ECO revision; a spare flop whose QN drives only the next flop's SI",
+        "counts as free. Every free input sits on a TIELOx1 of its cluster, but a spare flop's SI and SE,",
+        "which stand in its level's scan chain and on scan_en. build/spares/LEVEL_VARIANT.tsv lists every",
+        "cell with its place.",
         "",
     ]
     for path in sys.argv[1:]:
