@@ -264,17 +264,21 @@ variants ``ready_final`` and ``ready_eco``, and the partition views are read fro
 * The table *Spare cells of release 1.1* lists each cluster with its centre, cells and mix, and
   ``make spare-cells`` writes every cell with its place and use into ``build/spares``.
 
-The cells cost little: the partition goes from 55.17% to 55.78% utilization (limit 56%) and from
-19.30 to 19.37 mW, and the top, with the hold buffers of its extra rounds, from 68.69% to 68.82% of
-its core and from 183.06 to 183.54 mW with the four partitions (run 031).
+The cells cost little: the partition goes from 55.17% to 55.80% utilization (limit 56%) and from
+19.30 to 19.33 mW, and the top, with the hold buffers of its extra rounds, from 68.69% to 68.91% of
+its core and from 183.06 to 183.42 mW with the four partitions (run 032).
 
-All four levels of release 1.1 give SIGNOFF PASS in run 031: the ECO-ready partition (setup +12.3 ps,
-hold +5.8 ps), its metal-only ECO (+15.4 ps, +6.3 ps), the ECO-ready top (+6.3 ps, +4.6 ps, clock-pin
-slew 46.6 ps at TT) and the ECO top (+2.8 ps, +4.6 ps; 0 cells added, removed, moved or resized and
-0 nets rerouted at the top). ``make handoff`` wrote both revisions of release 1.1 from run 031's
-layouts (commit 29973c5, ``HANDOFF PASS``, 22 files each). Release 1.1's own checks fail (its spare
-flops are in no scan chain) and it has not been rebuilt by one ``make signoff``, so release 1.0 is the
-one to integrate until it is released.
+All four levels of release 1.1 give SIGNOFF PASS in run 032, with the spare flops in the scan chains:
+the ECO-ready partition (setup +19.0 ps, hold +8.1 ps), its metal-only ECO (+17.2 ps, +7.7 ps), the
+ECO-ready top (+5.6 ps, +12.0 ps, clock-pin slew 54.9 ps at TT) and the ECO top (+3.5 ps, +12.0 ps; 0
+cells added, removed, moved or resized and no top wire changed). The layers below M1 are equal
+between the revisions at both levels. Flat timing across both levels misses by 4.0 ps (base) and 5.1
+ps (ECO) at SS on the functional-mode path to the top's output ``scan_out[2]``, which the top's
+sign-off reads at +5.6 and +3.5 ps through the partition's view. ``make handoff`` wrote both
+revisions of release 1.1 from run 031's layouts (commit 29973c5, ``HANDOFF PASS``, 22 files each),
+whose spare flops were in no chain; it has not been run on run 032's. Release 1.1 has not been rebuilt
+by one ``make signoff`` and misses flat timing, so release 1.0 is the one to integrate until it is
+released.
 
 Misses that stand
 -----------------

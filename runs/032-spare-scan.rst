@@ -5,8 +5,8 @@ Run 031's layouts of release 1.1 gave SIGNOFF PASS at all four levels, but SCAN 
 the spare flops (15 a partition, 42 at the top) were sinks of the clock tree with D, SI and SE tied
 low, in no scan chain. Issue 18 asks that a level's new flops join its clock leaves and scan chains.
 
-What changed (commits ea2934a and the three after it)
------------------------------------------------------
+What changed (commit ea2934a and those after it)
+-----------------------------------------------
 
 * Both levels' placement hooks of the ECO-ready base (``flow/mshr_bank/place_ready.tcl`` and
   ``flow/purchasel_mshr/place_ready.tcl``) now place the spare and pre-placed cells first and then run
@@ -106,3 +106,99 @@ On run 031's two tops::
 
    GDS BASE LAYERS PASS: 16 layers equal
    note  31/0    PLACEMENT_BLK in A and B: drawn by the stream step, no mask, not compared
+
+The ECO-ready top
+-----------------
+
+``make layout-top-ready`` started the top again from synthesis, since the partition's views changed
+(clock insertion of ``views_ready`` 271.8 ps median at SS and 160.5 ps at FF). Synthesis to routing
+took 1 h 45 min at 11 threads (detailed route 1 h 6 min, 0 violations), and the closure round 1 h 1
+min (61 hold buffers, 52 drivers upsized for slew, every net routed again with 0 violations). The make
+was then stopped at the second round's first step and started again at 15 threads; the content stamps
+kept the closure round. The second round split no clock leaf this time and repaired hold to 15 ps::
+
+   ECO: 0 clock leaves split
+   ECO: 11 drivers upsized for slew
+   Hold plan: 800 endpoints under 15 ps, 800 get buffers, 0 of them fewer than their deficit asks for want of setup slack
+
+Sign-off's slack check on the second round's layout passed (``PASS  slack  36 of 36 items``), and the
+third round buffered the three endpoints that its hold reports name under 10 ps (7.8 to 9.9 ps). Both
+rounds routed every net with 0 violations, 52 min each at 15 threads. ``signoff run
+signoff/purchasel_mshr_ready.toml --record`` on the final layout (``ready_final``)::
+
+   SIGNOFF PASS purchasel_mshr-ready: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The ECO top (``make layout-top-ready-eco``: the final top's database with the metal-only partition's
+views and GDS; no top cell or wire changes) and ``signoff run signoff/purchasel_mshr_ready_eco.toml
+--record``::
+
+   SIGNOFF PASS purchasel_mshr-ready_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+======================== ============= ============= ============= ============
+Figure                   Release 1.0   Ready (031)   Ready (032)   Limit
+======================== ============= ============= ============= ============
+Placed cells             44,569        45,575        46,454
+Cell area                6,433.7 um2   6,524.4 um2   6,587.6 um2
+Utilization of the core  68.69%        68.82%        68.91%
+Setup at SS              +19.9 ps      +6.3 ps       +5.6 ps       0
+Hold (worst corner)      +3.5 ps FF    +4.6 ps FF    +12.0 ps FF   0
+Clock-pin slew at TT     58.9 ps       46.6 ps       54.9 ps       60 ps
+Port register skew       40.2 ps       40.3 ps       35.0 ps       55.6 ps
+Wire length              697,634 um    701,669 um    698,394 um
+Power at TT              183.06 mW     183.54 mW     183.42 mW
+Leakage at TT            2.1547 mW     2.1552 mW     2.1548 mW
+IR drop                  1.42%         1.42%         1.42%         2%
+======================== ============= ============= ============= ============
+
+The ECO top: setup +3.5 ps at SS, hold +12.0 ps, 0 cells added, removed, moved or resized. The
+setup room of both tops stays far below release 1.0's, and the worst paths were not compared with
+release 1.0's in this run either.
+
+``make gds-base-layers-1.1`` compares both levels' GDS of the two revisions::
+
+   GDS BASE LAYERS PASS: 16 layers equal
+   GDS BASE LAYERS PASS: 16 layers equal
+
+the second with ``note  31/0 PLACEMENT_BLK in A and B: drawn by the stream step, no mask, not
+compared``.
+
+Own checks on run 032's layouts
+-------------------------------
+
+``make own-checks-ready-run`` and ``make own-checks-ready-eco-run``, after the four sign-offs. Both
+fail on one check, FLAT TIMING; the other three pass:
+
+* RESET XCHECK PASS on the stitched netlists of both revisions.
+* SCAN SHIFT PASS: ``mshr_bank has 9 chains through 4195 flops``, ``purchasel_mshr has 52 chains
+  through 24202 flops (7422 own, 16780 in partitions)``, ``balance: chains of 463 to 467 flops``.
+* CHECK TARGETS PASS (SLVT 10.8% partition, 9.4% top, 10.4% chip; channels 5.4 um; IR drop 2.28%).
+* FLAT TIMING FAIL (listed miss):
+
+  ====== ====== ====== ================== ==================
+  Mode   Corner Check  ECO-ready base     Metal-only ECO
+  ====== ====== ====== ================== ==================
+  func   slow   setup  -4.0 ps (FAIL)     -5.1 ps (FAIL)
+  func   slow   hold   +11.1 ps           +12.8 ps
+  func   fast   setup  +181.0 ps          +182.9 ps
+  func   fast   hold   +8.1 ps            +7.7 ps
+  shift  slow   hold   +28.5 ps           +28.1 ps
+  shift  fast   hold   +8.1 ps            +7.7 ps
+  ====== ====== ====== ================== ==================
+
+  The one failing endpoint is ``scan_out[2]``, an output of the top, in functional mode. It is also the
+  top's worst setup path in sign-off, +5.6 ps at SS: ``u_bank0``'s clock to ``scan_out[2]`` arc of the
+  partition's slow view (502.0 ps), three buffers of the top (312.8 ps) and the output's external
+  delay of 555 ps against a port register's clock. Flat timing, which reads the partition's own cells
+  and wires instead of its view, reads the path 9.6 ps slower (10.7 ps on the ECO revision). That path
+  in the partition runs from the last flop of chain 2 to its scan output. The chains' order changed
+  when the spare flops joined them, so the last flop may not be run 031's; which flop ends chain 2 and
+  where its 502 ps go was not read in this run. Run 031's flat timing passed at +12.3 ps.
+
+``make spare-cells`` on run 032's layouts (after the fix below) wrote ``doc/spare_cells.rst``::
+
+   spare-cells mshr_bank ready_eco: 195 spare cells (0 used), 244 planned ECO cells (238 used), 154 ties holding 448 inputs
+   spare-cells purchasel_mshr ready_eco: 294 spare cells (0 used), 0 planned ECO cells (0 used), 84 ties holding 567 inputs
+
+Its first run counted 7 partition and 38 top spare flops as used: ``scripts/spare_cells.tcl`` then
+skipped only a direct SI, not the hold buffers of a scan path. It now follows such buffers, as the ECO
+generator does.

@@ -387,3 +387,21 @@ in this folder under its number.
      - 0
      - DRC and LVS pass, 0 router violations; base layers equal to the ECO-ready GDS
      - 0 cells added, removed, moved or resized; 1 hold buffer from the pool
+   * - 032
+     - purchasel_mshr, ECO-ready top with its 42 spare flops in the 16 top chains, after three rounds (ready_final)
+     - routed (every net, three rounds), GDS, sign-off whole: SIGNOFF PASS, 29 checks, record written
+     - +5.6
+     - 0
+     - +12.0
+     - 0
+     - DRC and LVS pass, 0 router violations; clock-pin slew 54.9 ps; IR 1.42%; flat timing -4.0 ps at scan_out[2]
+     - 68.91%
+   * - 032
+     - purchasel_mshr, ECO top of release 1.1 (ready_final around run 032's metal-only partition)
+     - GDS, sign-off whole: SIGNOFF PASS, 30 checks, record written
+     - +3.5
+     - 0
+     - +12.0
+     - 0
+     - DRC and LVS pass; frozen with base_layers; 0 cells added, removed, moved or resized; flat timing -5.1 ps
+     - 68.91%

@@ -38,23 +38,23 @@ mshr_bank-ready,bench_cycles,1198
 mshr_bank-ready,bench_fill_lines_per_cycle,0.5
 mshr_bank-ready,bench_fill_words_per_cycle,8
 mshr_bank-ready,bench_requests_per_cycle,4
-mshr_bank-ready,cell_area_um2,3535.37
+mshr_bank-ready,cell_area_um2,3537.05
 mshr_bank-ready,core_area_um2,9704.45
 mshr_bank-ready,die_area_um2,9920.23
 mshr_bank-ready,excepted_endpoints,0
 mshr_bank-ready,exceptions,2
-mshr_bank-ready,hold_slack_ns,0.005782
+mshr_bank-ready,hold_slack_ns,0.0081
 mshr_bank-ready,period_ns,1.111
-mshr_bank-ready,power_mw,19.368
-mshr_bank-ready,setup_slack_ns,0.012264
+mshr_bank-ready,power_mw,19.3288
+mshr_bank-ready,setup_slack_ns,0.019013
 mshr_bank-ready,synth_cells,21530
-mshr_bank-ready,timed_endpoints,17886
-mshr_bank-ready,wire_length_um,163382
+mshr_bank-ready,timed_endpoints,17916
+mshr_bank-ready,wire_length_um,163888
 mshr_bank-ready_eco,bench_cycles,1198
 mshr_bank-ready_eco,bench_fill_lines_per_cycle,0.5
 mshr_bank-ready_eco,bench_fill_words_per_cycle,8
 mshr_bank-ready_eco,bench_requests_per_cycle,4
-mshr_bank-ready_eco,cell_area_um2,3535.37
+mshr_bank-ready_eco,cell_area_um2,3537.05
 mshr_bank-ready_eco,core_area_um2,9704.45
 mshr_bank-ready_eco,die_area_um2,9920.23
 mshr_bank-ready_eco,eco_cells_added,0
@@ -63,13 +63,13 @@ mshr_bank-ready_eco,eco_cells_removed,0
 mshr_bank-ready_eco,eco_cells_resized,0
 mshr_bank-ready_eco,excepted_endpoints,0
 mshr_bank-ready_eco,exceptions,2
-mshr_bank-ready_eco,hold_slack_ns,0.006314
+mshr_bank-ready_eco,hold_slack_ns,0.007707
 mshr_bank-ready_eco,period_ns,1.111
-mshr_bank-ready_eco,power_mw,19.3879
-mshr_bank-ready_eco,setup_slack_ns,0.015392
+mshr_bank-ready_eco,power_mw,19.351
+mshr_bank-ready_eco,setup_slack_ns,0.017207
 mshr_bank-ready_eco,synth_cells,21364
-mshr_bank-ready_eco,timed_endpoints,17886
-mshr_bank-ready_eco,wire_length_um,166758
+mshr_bank-ready_eco,timed_endpoints,17916
+mshr_bank-ready_eco,wire_length_um,167171
 purchasel_mshr,bench_cycles,1198
 purchasel_mshr,bench_fill_lines_per_cycle,0.5
 purchasel_mshr,bench_fill_words_per_cycle,8
@@ -106,23 +106,23 @@ purchasel_mshr-ready,bench_cycles,1198
 purchasel_mshr-ready,bench_fill_lines_per_cycle,0.5
 purchasel_mshr-ready,bench_fill_words_per_cycle,8
 purchasel_mshr-ready,bench_requests_per_cycle,4
-purchasel_mshr-ready,cell_area_um2,6524.43
+purchasel_mshr-ready,cell_area_um2,6587.55
 purchasel_mshr-ready,core_area_um2,69763.1
 purchasel_mshr-ready,die_area_um2,70353.7
 purchasel_mshr-ready,excepted_endpoints,0
 purchasel_mshr-ready,exceptions,2
-purchasel_mshr-ready,hold_slack_ns,0.004593
+purchasel_mshr-ready,hold_slack_ns,0.01204
 purchasel_mshr-ready,period_ns,1.111
-purchasel_mshr-ready,power_mw,183.539
-purchasel_mshr-ready,setup_slack_ns,0.006262
+purchasel_mshr-ready,power_mw,183.417
+purchasel_mshr-ready,setup_slack_ns,0.005614
 purchasel_mshr-ready,synth_cells,32372
-purchasel_mshr-ready,timed_endpoints,35918
-purchasel_mshr-ready,wire_length_um,701669
+purchasel_mshr-ready,timed_endpoints,36002
+purchasel_mshr-ready,wire_length_um,698394
 purchasel_mshr-ready_eco,bench_cycles,1198
 purchasel_mshr-ready_eco,bench_fill_lines_per_cycle,0.5
 purchasel_mshr-ready_eco,bench_fill_words_per_cycle,8
 purchasel_mshr-ready_eco,bench_requests_per_cycle,4
-purchasel_mshr-ready_eco,cell_area_um2,6524.43
+purchasel_mshr-ready_eco,cell_area_um2,6587.55
 purchasel_mshr-ready_eco,core_area_um2,69763.1
 purchasel_mshr-ready_eco,die_area_um2,70353.7
 purchasel_mshr-ready_eco,eco_cells_added,0
@@ -131,10 +131,10 @@ purchasel_mshr-ready_eco,eco_cells_removed,0
 purchasel_mshr-ready_eco,eco_cells_resized,0
 purchasel_mshr-ready_eco,excepted_endpoints,0
 purchasel_mshr-ready_eco,exceptions,2
-purchasel_mshr-ready_eco,hold_slack_ns,0.004593
+purchasel_mshr-ready_eco,hold_slack_ns,0.01204
 purchasel_mshr-ready_eco,period_ns,1.111
-purchasel_mshr-ready_eco,power_mw,183.617
-purchasel_mshr-ready_eco,setup_slack_ns,0.002788
+purchasel_mshr-ready_eco,power_mw,183.507
+purchasel_mshr-ready_eco,setup_slack_ns,0.003549
 purchasel_mshr-ready_eco,synth_cells,32372
-purchasel_mshr-ready_eco,timed_endpoints,35918
-purchasel_mshr-ready_eco,wire_length_um,701669
+purchasel_mshr-ready_eco,timed_endpoints,36002
+purchasel_mshr-ready_eco,wire_length_um,698394

@@ -2,15 +2,57 @@
 #
 # Reads SPARE_DB and writes SPARE_TABLE, one row per spare_, ready_ and spare_tie_ cell: name, cluster,
 # master, place (um, lower left) and use. A cell is used when one of its outputs drives a load other
-# than a scan flop's SI (a spare flop stands in a scan chain while unused); a tie counts the spare
-# inputs that it still holds. The summary lists each cluster's centre and cells.
+# than a scan flop's SI, directly or through hold buffers that lead only there (a spare flop stands in
+# a scan chain while unused); a tie counts the spare inputs that it still holds. The summary lists each cluster's centre and cells.
 # Generated tables are written by make spare-cells; see doc/integration.rst.
 
 read_db $::env(SPARE_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Loads of a cell's outputs, other than the cell's own pins and the next scan flop's SI
+# Whether a cell's outputs drive a load that the function reads: any load but a scan flop's SI and
+# but a cell whose outputs reach only such pins (a scan path's hold buffer), through any depth. The
+# answer is kept for each cell, and the walk stops at the first such load.
+set ::spare_drives_cache [dict create]
+proc spare_drives {inst} {
+  set name [$inst getName]
+  if {[dict exists $::spare_drives_cache $name]} {
+    return [dict get $::spare_drives_cache $name]
+  }
+  set drives 0
+  foreach iterm [$inst getITerms] {
+    if {$drives || [[$iterm getMTerm] getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      set drives 1
+      break
+    }
+    foreach other [$net getITerms] {
+      set load [$other getInst]
+      if {$load eq $inst || [$other isOutputSignal]} {
+        continue
+      }
+      if {[[$load getMaster] isSequential]} {
+        if {[[$other getMTerm] getName] ne "SI"} {
+          set drives 1
+          break
+        }
+      } elseif {[spare_drives $load]} {
+        set drives 1
+        break
+      }
+    }
+  }
+  dict set ::spare_drives_cache $name $drives
+  return $drives
+}
+
+# Loads of a cell's outputs, other than the cell's own pins: the inputs that a tie holds
 proc spare_loads {inst} {
   set loads 0
   foreach iterm [$inst getITerms] {
@@ -22,13 +64,9 @@ proc spare_loads {inst} {
       continue
     }
     foreach other [$net getITerms] {
-      if {[$other getInst] eq $inst} {
-        continue
+      if {[$other getInst] ne $inst} {
+        incr loads
       }
-      if {[[$other getMTerm] getName] eq "SI" && [[[$other getInst] getMaster] isSequential]} {
-        continue
-      }
-      incr loads
     }
     incr loads [llength [$net getBTerms]]
   }
@@ -56,16 +94,18 @@ foreach inst [$block getInsts] {
     set kind ready
     set cluster planned_eco
     dict incr counts ready
-    set use [expr {$loads > 0 ? "used" : "free"}]
-    if {$loads > 0} { dict incr counts ready_used }
+    set used [spare_drives $inst]
+    set use [expr {$used ? "used" : "free"}]
+    if {$used} { dict incr counts ready_used }
   } else {
     set kind spare
     if {![regexp {^spare_([a-z]+[0-9]+)_} $name -> cluster]} {
       error "spare-cells: cannot tell the cluster of $name"
     }
     dict incr counts spare
-    set use [expr {$loads > 0 ? "used" : "free"}]
-    if {$loads > 0} { dict incr counts spare_used }
+    set used [spare_drives $inst]
+    set use [expr {$used ? "used" : "free"}]
+    if {$used} { dict incr counts spare_used }
   }
   lappend rows [list $name $kind $cluster $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $use]
   if {$kind eq "spare"} {

@@ -18,28 +18,29 @@ ECO top 31. Every figure of the four reports equals that of runs 026 and 027, so
 name those runs, are also run 029's. The own checks (RESET XCHECK, SCAN SHIFT, FLAT TIMING and CHECK
 TARGETS) pass on both revisions' layouts. Figures name their run; runs/runs.rst has them all.
 
-**Release 1.1, an ECO-ready base whose ECO stepping changes only metal and vias: not released.** Run
-031 (commit 29973c5) gave SIGNOFF PASS at all four levels, but its spare flops were in no scan chain,
-so SCAN SHIFT failed. Since commit ea2934a the ECO-ready base places its spare cells ahead of the scan
-stitch, so that every spare flop joins the chain that passes it (run 032). Run 032 has rebuilt the
-partition and its metal-only ECO with it; the two tops are being rebuilt, and their figures below are
-still run 031's, from the flow that left the spare flops out of the chains. `make signoff` still
-builds release 1.0.
+**Release 1.1, an ECO-ready base whose ECO stepping changes only metal and vias: all four levels give
+SIGNOFF PASS (run 032), but it is not released.** Since commit ea2934a the ECO-ready base places its
+spare cells ahead of the scan stitch, so that every spare flop joins the chain that passes it (run 031,
+at commit 29973c5, had left them out of the chains, and SCAN SHIFT failed). Run 032 rebuilt both levels
+from global placement in one copy of run 031's tree, stage by stage, not by one `make signoff-1.1`.
+RESET XCHECK, SCAN SHIFT and CHECK TARGETS pass on both revisions' layouts, and the base layers below
+M1 are equal at both levels, but FLAT TIMING fails on both by 4.0 and 5.1 ps at one output (listed under
+Open). `make signoff` still builds release 1.0.
 
 - The ECO-ready partition (variant `ready`, `make layout-bank-ready`) holds the release-1.0 ECO's 244
   cells, those on paths with under 50 ps in the SLVT flavour, and 195 spare cells; its 9 chains take
-  all 4,195 flops: SIGNOFF PASS, 29 checks, setup +19.0 ps, hold +8.1 ps, 55.80% utilization (run 032).
+  all 4,195 flops: SIGNOFF PASS, 29 checks, setup +19.0 ps, hold +8.1 ps, 55.80% utilization.
 - Its metal-only ECO (`make layout-bank-ready-eco`) adds, removes, moves and resizes no cell and keeps
-  every layer below M1 (GDS BASE LAYERS PASS): SIGNOFF PASS, 30 checks, setup +17.2 ps, hold +7.7 ps
-  (run 032).
-- The ECO-ready top (`make layout-top-ready`) holds 294 spare cells and is closed by the closure round
-  and two more rounds (a split clock leaf, and hold buffers at the endpoints that sign-off's hold reports
-  name): SIGNOFF PASS, 29 checks, setup +6.3 ps, hold +4.6 ps, clock-pin slew 46.6 ps (run 031).
+  every layer below M1 (GDS BASE LAYERS PASS): SIGNOFF PASS, 30 checks, setup +17.2 ps, hold +7.7 ps.
+- The ECO-ready top (`make layout-top-ready`) holds 294 spare cells, its 42 spare flops in its 16
+  chains, and is closed by the closure round and two more rounds (clock leaves split where slow, and
+  hold buffers at the endpoints that sign-off's hold reports name): SIGNOFF PASS, 29 checks, setup +5.6
+  ps, hold +12.0 ps, clock-pin slew 54.9 ps, 68.91% utilization.
 - The ECO top (`make layout-top-ready-eco`), the ECO-ready top around the metal-only partition with 0
-  cells added, removed, moved or resized and 0 nets rerouted: SIGNOFF PASS, 30 checks, setup +2.8 ps
-  (run 031).
+  cells added, removed, moved or resized and no top wire changed: SIGNOFF PASS, 30 checks, setup +3.5 ps;
+  GDS BASE LAYERS PASS against the ECO-ready top.
 
-runs/031-release-1.1.rst and runs/032-spare-scan.rst have the paths and figures, eco/README.rst both
+runs/032-spare-scan.rst and runs/031-release-1.1.rst have the paths and figures, eco/README.rst both
 levels' spare cells and the metal-only edit, and the integration notes the spare-cell rules.
 
 ## RTL freeze
@@ -141,29 +142,29 @@ holds no row for release 1.0's levels.
   (`flow/*/spares.tcl`, which name each level's mix), the release-1.1 sign-off targets, which have the
   shape of release 1.0's, and the ECO-ready top's second and third rounds in `mk/ready.mk`.
 - Mutant survivors that no port can reach are listed with their reasons in tb/README.rst.
-- Release 1.1 is open. Run 032 rebuilds it with the spare flops in the scan chains: the partition and
-  its metal-only ECO pass sign-off (above); the ECO-ready top, the ECO top, their sign-offs, both
-  revisions' own checks and the tops' base-layer comparison on run 032's layouts are not done yet. Not
-  done either: one `make signoff-1.1` from a fresh clone (about five hours), the README's release
-  section for 1.1, and `make handoff` and `make spare-cells` on run 032's layouts (they ran on run 031's
-  at commit 29973c5: HANDOFF PASS, 22 files each). `make signoff` becomes release 1.1's once that clean
-  run passes.
-- Listed miss (run 031, cured in the flow since ea2934a, open until run 032's own checks pass): `make
-  own-checks-ready-run` and `make own-checks-ready-eco-run` failed on run 031's layouts. SCAN SHIFT
-  stopped on the partition, `mshr_bank: the chains reach 4180 flops of 4195`, since the spare flops
-  were in no chain, and the reset X run on the stitched netlists failed with it. In the same runs FLAT
-  TIMING PASS on both revisions (func setup +12.3 ps and +9.9 ps at SS, hold +2.1 ps and +3.7 ps), and
-  `make check-targets` with the revision's views and sign-off reports gave CHECK TARGETS PASS on both
-  (SLVT 10.8% partition, 9.7% top, 10.4% chip; IR drop 2.28% in all).
+- Release 1.1 is open. Not done: one `make signoff-1.1` from a fresh clone (about six hours), passing
+  flat timing on its layouts, the README's release section for 1.1, and `make handoff` on run 032's
+  layouts (both revisions were handed off from run 031's layouts at commit 29973c5: HANDOFF PASS, 22
+  files each). `make signoff` becomes release 1.1's once that clean run passes.
+- Listed miss: FLAT TIMING fails on both revisions of release 1.1 in run 032, func setup at SS -4.0 ps
+  (ECO-ready base) and -5.1 ps (metal-only ECO), at one endpoint, the top's output `scan_out[2]`. The
+  top's sign-off reads that path, its worst, at +5.6 ps and +3.5 ps through the partition's timing view
+  (502 ps from the partition's clock to its `scan_out[2]`); flat timing reads the partition's own cells
+  and wires 9.6 and 10.7 ps slower. The path ends chain 2 of partition `u_bank0`, whose order changed
+  when the spare flops joined the chains; which flop ends it and where the 502 ps go was not read. Run
+  031's flat timing passed (+12.3 ps), with the spares outside the chains. The other own checks pass.
+- Run 031's own checks failed on SCAN SHIFT, `mshr_bank: the chains reach 4180 flops of 4195`, since
+  its spare flops were in no chain. Run 032's layouts pass it (24,202 flops in 52 chains).
 - `make gds-base-layers` on run 031's two top GDS files first failed on layer 31/0. It is the top's soft
   placement blockage, which the stream step draws from the DEF on a layer that the kit's layer table
-  does not number; the script now lists it without comparing it, and gives GDS BASE LAYERS PASS on the
-  16 layers below M1 (run 032's record).
-- The ECO-ready top's setup room in run 031 is +6.3 ps (release 1.0: +19.9 ps) and the ECO top's +2.8
-  ps; the worst paths were not compared with release 1.0's. The top needed two rounds after its closure
-  round: the closure round's route left one clock leaf's far sinks at 78 ps at TT, and the rounds read
-  PE input hold paths with 30 ps to spare where sign-off read them 5 ps short, since they count input
-  budgets from different registers.
+  does not number; the script now lists it without comparing it. `make gds-base-layers-1.1` gives GDS
+  BASE LAYERS PASS on 16 layers at both levels of run 032.
+- The ECO-ready top's setup room is +5.6 ps (release 1.0: +19.9 ps), on the func-mode path to
+  `scan_out[2]` above, and the ECO top's +3.5 ps. The top takes two rounds after its closure round, each
+  routing every net again (52 minutes at 15 threads): in run 031 the closure round's route left one clock
+  leaf's far sinks at 78 ps at TT, and the rounds read PE input hold paths with 30 ps to spare where
+  sign-off read them 5 ps short, since they count input budgets from different registers. In run 032
+  the second round split no leaf and the third buffered three endpoints.
 
 ## Using the repository
 
