@@ -275,8 +275,8 @@ cells added, removed, moved or resized and no top wire changed). The layers belo
 between the revisions at both levels. Flat timing across both levels misses by 4.0 ps (base) and 5.1
 ps (ECO) at SS on the functional-mode path to the top's output ``scan_out[2]``, which the top's
 sign-off reads at +5.6 and +3.5 ps through the partition's view. ``make handoff`` wrote both
-revisions of release 1.1 from run 031's layouts (commit 29973c5, ``HANDOFF PASS``, 22 files each),
-whose spare flops were in no chain; it has not been run on run 032's. Release 1.1 has not been rebuilt
+revisions of release 1.1 from run 032's layouts (commit 4166128, ``HANDOFF PASS``, 22 files each, tree
+clean). Release 1.1 has not been rebuilt
 by one ``make signoff`` and misses flat timing, so release 1.0 is the one to integrate until it is
 released.
 

@@ -202,3 +202,17 @@ fail on one check, FLAT TIMING; the other three pass:
 Its first run counted 7 partition and 38 top spare flops as used: ``scripts/spare_cells.tcl`` then
 skipped only a direct SI, not the hold buffers of a scan path. It now follows such buffers, as the ECO
 generator does.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_REVISION=ready`` and ``HANDOFF_REVISION=ready_eco`` in the same tree at commit
+4166128 (tree clean), after the own checks::
+
+   handoff: revision ready, commit 416612863e60b6ce1eac967db0082f3756a951b2, tree clean
+   HANDOFF PASS: revision ready, 22 files
+   handoff: revision ready_eco, commit 416612863e60b6ce1eac967db0082f3756a951b2, tree clean
+   HANDOFF PASS: revision ready_eco, 22 files
+
+The two took 21 min together at eight threads, beside a CI run.
+

@@ -142,10 +142,10 @@ holds no row for release 1.0's levels.
   (`flow/*/spares.tcl`, which name each level's mix), the release-1.1 sign-off targets, which have the
   shape of release 1.0's, and the ECO-ready top's second and third rounds in `mk/ready.mk`.
 - Mutant survivors that no port can reach are listed with their reasons in tb/README.rst.
-- Release 1.1 is open. Not done: one `make signoff-1.1` from a fresh clone (about six hours), passing
-  flat timing on its layouts, the README's release section for 1.1, and `make handoff` on run 032's
-  layouts (both revisions were handed off from run 031's layouts at commit 29973c5: HANDOFF PASS, 22
-  files each). `make signoff` becomes release 1.1's once that clean run passes.
+- Release 1.1 is open. `make handoff` wrote both revisions from run 032's layouts at commit 4166128
+  (HANDOFF PASS, 22 files each, tree clean). Not done: one `make signoff-1.1` from a fresh clone (about
+  six hours), passing flat timing on its layouts, and the README's release section for 1.1. `make
+  signoff` becomes release 1.1's once that clean run passes.
 - Listed miss: FLAT TIMING fails on both revisions of release 1.1 in run 032, func setup at SS -4.0 ps
   (ECO-ready base) and -5.1 ps (metal-only ECO), at one endpoint, the top's output `scan_out[2]`. The
   top's sign-off reads that path, its worst, at +5.6 ps and +3.5 ps through the partition's timing view
