@@ -94,6 +94,11 @@ The top's 42 spare flops joined its 16 chains in the same way (463 or 464 flops 
 
    spares: no chain of 52 scan outputs ends on a spare flop
 
+.. image:: 032-bank-spares.png
+
+Run 032's final ECO-ready partition (``make spare-pictures``): the spare cells and their ties in
+green (15 clusters), the planned ECO's cells in yellow, the two RAMs on the right.
+
 The base-layer comparison of the tops
 -------------------------------------
 
@@ -153,6 +158,11 @@ IR drop                  1.42%         1.42%         1.42%         2%
 The ECO top: setup +3.5 ps at SS, hold +12.0 ps, 0 cells added, removed, moved or resized. The
 setup room of both tops stays far below release 1.0's, and the worst paths were not compared with
 release 1.0's in this run either.
+
+.. image:: 032-top-spares.png
+
+Run 032's final ECO-ready top (``ready_final``, ``make spare-pictures``): the four partitions (blue),
+the 16 response RAMs in two rows, and the 21 spare clusters in green along the spine.
 
 ``make gds-base-layers-1.1`` compares both levels' GDS of the two revisions::
 
