@@ -49,7 +49,14 @@ views-bank-ready: layout-bank-ready
 # the input budgets from another register than sign-off, and read +30.4 ps there. A third round
 # (ready_final) buffers the endpoints that sign-off's hold reports of the second name under 10 ps
 # (flow/common/signoff_hold.tcl) and routes every net again. Sign-off's slack check exits 1 while
-# hold fails, so the third round reads its reports whatever its verdict.
+# hold fails, so the third round reads its reports whatever its verdict. In run 032 the top's worst
+# path left u_bank0 by scan_out[2], whose port buffer drove about 80 um of top wire: +5.6 ps in
+# sign-off, and -4.0 ps in flat timing, which counts the output budget from another register. The
+# third round therefore also puts a buffer at each partition output pin of the setup paths that
+# sign-off's reports of the second round name under 30 ps (flow/common/signoff_setup.tcl), ahead of
+# the hold buffers (flow/purchasel_mshr/final_round.tcl).
+READY_TOP_SETUP_TARGET = 30
+READY_TOP_HOLD_TARGET = 10
 READY_TOP_CLOSURE = ready_closure
 READY_TOP_SPLIT = ready_split
 READY_TOP_FINAL = ready_final
@@ -82,8 +89,10 @@ layout-top-ready: layout-bank-ready
 	  echo $$hash > $$stamp; \
 	fi
 	@stamp=$(READY_TOP_FINAL_RESULTS)/6_final.inputs; \
-	hash=$$(cat $(READY_TOP_SPLIT_RESULTS)/6_1_fill.odb flow/common/signoff_hold.tcl flow/common/eco_route.tcl \
-	  flow/common/repair.tcl mk/eco_route.mk | sha256sum | cut -d ' ' -f 1); \
+	hash=$$( (cat $(READY_TOP_SPLIT_RESULTS)/6_1_fill.odb flow/purchasel_mshr/final_round.tcl \
+	  flow/common/signoff_setup.tcl flow/common/signoff_hold.tcl flow/common/eco_route.tcl \
+	  flow/common/repair.tcl mk/eco_route.mk; echo $(READY_TOP_SETUP_TARGET) $(READY_TOP_HOLD_TARGET)) \
+	  | sha256sum | cut -d ' ' -f 1); \
 	if [ -s $(READY_TOP_FINAL_RESULTS)/6_final.gds ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
 	  echo "layout-top-ready: the second round and the third are unchanged, the final layout stands"; \
 	else \
@@ -91,9 +100,12 @@ layout-top-ready: layout-bank-ready
 	  signoff run signoff/purchasel_mshr_ready.toml --only parasitics,slack -D layout=$(READY_TOP_SPLIT) \
 	    --out $(READY_SPLIT_SIGNOFF); \
 	  reports=$$(ls $(READY_SPLIT_SIGNOFF)/timing/*/*/hold.rpt) && \
+	  setup_reports=$$(ls $(READY_SPLIT_SIGNOFF)/timing/*/*/setup.rpt) && \
 	  $(MAKE) --no-print-directory eco-round ECO_LEVEL=purchasel_mshr ECO_SOURCE_VARIANT=$(READY_TOP_SPLIT) \
 	    ECO_SOURCE_STAGE=6_1_fill ECO_VARIANT=$(READY_TOP_FINAL) ECO_PARASITICS=$(READY_SPLIT_SIGNOFF)/parasitics \
-	    ECO_ROUND_EDIT=flow/common/signoff_hold.tcl ECO_SIGNOFF_HOLD_REPORTS="$$reports" ECO_SIGNOFF_HOLD_TARGET=10 \
+	    ECO_ROUND_EDIT=flow/purchasel_mshr/final_round.tcl \
+	    ECO_SIGNOFF_SETUP_REPORTS="$$setup_reports" ECO_SIGNOFF_SETUP_TARGET=$(READY_TOP_SETUP_TARGET) \
+	    ECO_SIGNOFF_HOLD_REPORTS="$$reports" ECO_SIGNOFF_HOLD_TARGET=$(READY_TOP_HOLD_TARGET) \
 	    ECO_REPAIR_CLOCK=0 ECO_REPAIR_DESIGN=0 ECO_REPAIR_SETUP=0 ECO_REPAIR_HOLD=0 \
 	    ECO_REROUTE=all $(READY_TOP_ROUND_VIEWS) && \
 	  echo $$hash > $$stamp; \
