@@ -40,31 +40,25 @@ views-bank-ready: layout-bank-ready
 
 # ECO-ready top: the base top's flow around the ECO-ready partition, with clusters of spare cells
 # placed after global placement (flow/purchasel_mshr/spares.tcl), routed, then closed by the base's
-# closure round in a variant of its own (ready_closure) and by two more rounds (ready_split, ready_final). The
+# closure round in a variant of its own (ready_closure) and by a second round (ready_final). The
 # closure round's route of every net left seven register clock pins of one leaf at 78 ps at TT
 # against the limit of 60, and two PE input registers 3.8 ps short of hold at SS (run 031). The
-# second round (ready_split) puts those sinks behind a clock buffer of their own
-# (flow/common/clock_split.tcl), repairs hold to 15 ps, and routes every net again.
-# Routed twice, the PE input paths of port 15 missed hold at SS again (-5.1 ps): the rounds count
-# the input budgets from another register than sign-off, and read +30.4 ps there. A third round
-# (ready_final) buffers the endpoints that sign-off's hold reports of the second name under 10 ps
-# (flow/common/signoff_hold.tcl) and routes every net again. Sign-off's slack check exits 1 while
-# hold fails, so the third round reads its reports whatever its verdict. In run 032 the top's worst
-# path left u_bank0 by scan_out[2], whose port buffer drove about 80 um of top wire: +5.6 ps in
-# sign-off, and -4.0 ps in flat timing, which counts the output budget from another register. The
-# third round therefore also puts a buffer at each partition output pin of the setup paths that
-# sign-off's reports of the second round name under 30 ps (flow/common/signoff_setup.tcl), ahead of
-# the hold buffers (flow/purchasel_mshr/final_round.tcl).
-READY_TOP_SETUP_TARGET = 30
-READY_TOP_HOLD_TARGET = 10
+# second round times the closure round's layout with sign-off's parasitics and counts the port
+# budgets from sign-off's register (its constraints, flow/purchasel_mshr/round.sdc, read sign-off's
+# parasitics first; read the other way round, the round's register read 35 ps from sign-off's, and
+# those PE inputs met hold in the round). It puts
+# slow clock sinks behind a clock buffer of their own (flow/common/clock_split.tcl), puts a buffer
+# at each partition output pin that starts a setup path under 30 ps (flow/common/output_buffers.tcl;
+# in run 032 u_bank0's scan_out[2] reached +5.6 ps in sign-off and -4.0 ps in flat timing), repairs
+# hold to 15 ps, and routes every net again. Run 033 took a third round for the hold paths and the
+# output buffers, from sign-off's reports of the second.
 READY_TOP_CLOSURE = ready_closure
-READY_TOP_SPLIT = ready_split
 READY_TOP_FINAL = ready_final
+READY_TOP_OUTPUT_TARGET = 30
+READY_TOP_HOLD_TARGET = 15
 READY_TOP_CLOSURE_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/$(READY_TOP_CLOSURE)
-READY_TOP_SPLIT_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/$(READY_TOP_SPLIT)
 READY_TOP_FINAL_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/$(READY_TOP_FINAL)
 READY_CLOSURE_SIGNOFF = $(CURDIR)/build/signoff/purchasel_mshr_$(READY_TOP_CLOSURE)
-READY_SPLIT_SIGNOFF = $(CURDIR)/build/signoff/purchasel_mshr_$(READY_TOP_SPLIT)
 READY_TOP_ROUND_VIEWS = BANK_VIEWS=$(READY_BANK_VIEWS) ADDITIONAL_GDS=$(READY_BANK_RESULTS)/6_final.gds
 READY_TOP = $(READY_BANK) FLOW_BANK_VIEWS=$(READY_BANK_VIEWS) FLOW_TOP_VARIANT=$(READY_VARIANT) \
   FLOW_TOP_SETTINGS='BANK_VIEWS=$(READY_BANK_VIEWS) ADDITIONAL_GDS=$(READY_BANK_RESULTS)/6_final.gds POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/purchasel_mshr/place_ready.tcl' \
@@ -72,42 +66,26 @@ READY_TOP = $(READY_BANK) FLOW_BANK_VIEWS=$(READY_BANK_VIEWS) FLOW_TOP_VARIANT=$
   TOP_CLOSURE_VARIANT=$(READY_TOP_CLOSURE) TOP_SIGNOFF_CONFIG=purchasel_mshr_ready
 layout-top-ready: layout-bank-ready
 	$(MAKE) --no-print-directory layout-top-closed $(READY_TOP)
-	@stamp=$(READY_TOP_SPLIT_RESULTS)/6_final.inputs; \
-	hash=$$(cat $(READY_TOP_CLOSURE_RESULTS)/6_1_fill.odb flow/common/clock_split.tcl flow/common/eco_route.tcl \
-	  flow/common/repair.tcl mk/eco_route.mk | sha256sum | cut -d ' ' -f 1); \
-	if [ -s $(READY_TOP_SPLIT_RESULTS)/6_final.gds ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
-	  echo "layout-top-ready: the closed top and the second round are unchanged, its layout stands"; \
+	@stamp=$(READY_TOP_FINAL_RESULTS)/6_final.inputs; \
+	hash=$$( (cat $(READY_TOP_CLOSURE_RESULTS)/6_1_fill.odb flow/purchasel_mshr/split_round.tcl \
+	  flow/purchasel_mshr/round.sdc constraints/purchasel_mshr.sdc \
+	  flow/common/clock_split.tcl flow/common/output_buffers.tcl flow/common/eco_route.tcl \
+	  flow/common/repair.tcl mk/eco_route.mk; \
+	  echo $(TOP_CLOSURE_SETUP_MARGIN) $(TOP_CLOSURE_SLEW_MARGIN) $(READY_TOP_OUTPUT_TARGET) $(READY_TOP_HOLD_TARGET)) \
+	  | sha256sum | cut -d ' ' -f 1); \
+	if [ -s $(READY_TOP_FINAL_RESULTS)/6_final.gds ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "layout-top-ready: the closed top and the second round are unchanged, the final layout stands"; \
 	else \
 	  rm -f $$stamp && \
 	  signoff run signoff/purchasel_mshr_ready.toml --only parasitics -D layout=$(READY_TOP_CLOSURE) \
 	    --out $(READY_CLOSURE_SIGNOFF) && \
 	  $(MAKE) --no-print-directory eco-round ECO_LEVEL=purchasel_mshr ECO_SOURCE_VARIANT=$(READY_TOP_CLOSURE) \
-	    ECO_SOURCE_STAGE=6_1_fill ECO_VARIANT=$(READY_TOP_SPLIT) ECO_PARASITICS=$(READY_CLOSURE_SIGNOFF)/parasitics \
-	    ECO_ROUND_EDIT=flow/common/clock_split.tcl ECO_REPAIR_CLOCK=0 ECO_REPAIR_DESIGN=size ECO_SETUP_SIZING=1 \
-	    ECO_SETUP_MARGIN=$(TOP_CLOSURE_SETUP_MARGIN) ECO_SLEW_MARGIN=$(TOP_CLOSURE_SLEW_MARGIN) ECO_HOLD_TARGET=15 \
-	    ECO_REROUTE=all $(READY_TOP_ROUND_VIEWS) && \
-	  echo $$hash > $$stamp; \
-	fi
-	@stamp=$(READY_TOP_FINAL_RESULTS)/6_final.inputs; \
-	hash=$$( (cat $(READY_TOP_SPLIT_RESULTS)/6_1_fill.odb flow/purchasel_mshr/final_round.tcl \
-	  flow/common/signoff_setup.tcl flow/common/signoff_hold.tcl flow/common/eco_route.tcl \
-	  flow/common/repair.tcl mk/eco_route.mk; echo $(READY_TOP_SETUP_TARGET) $(READY_TOP_HOLD_TARGET)) \
-	  | sha256sum | cut -d ' ' -f 1); \
-	if [ -s $(READY_TOP_FINAL_RESULTS)/6_final.gds ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
-	  echo "layout-top-ready: the second round and the third are unchanged, the final layout stands"; \
-	else \
-	  rm -f $$stamp && \
-	  signoff run signoff/purchasel_mshr_ready.toml --only parasitics,slack -D layout=$(READY_TOP_SPLIT) \
-	    --out $(READY_SPLIT_SIGNOFF); \
-	  reports=$$(ls $(READY_SPLIT_SIGNOFF)/timing/*/*/hold.rpt) && \
-	  setup_reports=$$(ls $(READY_SPLIT_SIGNOFF)/timing/*/*/setup.rpt) && \
-	  $(MAKE) --no-print-directory eco-round ECO_LEVEL=purchasel_mshr ECO_SOURCE_VARIANT=$(READY_TOP_SPLIT) \
-	    ECO_SOURCE_STAGE=6_1_fill ECO_VARIANT=$(READY_TOP_FINAL) ECO_PARASITICS=$(READY_SPLIT_SIGNOFF)/parasitics \
-	    ECO_ROUND_EDIT=flow/purchasel_mshr/final_round.tcl \
-	    ECO_SIGNOFF_SETUP_REPORTS="$$setup_reports" ECO_SIGNOFF_SETUP_TARGET=$(READY_TOP_SETUP_TARGET) \
-	    ECO_SIGNOFF_HOLD_REPORTS="$$reports" ECO_SIGNOFF_HOLD_TARGET=$(READY_TOP_HOLD_TARGET) \
-	    ECO_REPAIR_CLOCK=0 ECO_REPAIR_DESIGN=0 ECO_REPAIR_SETUP=0 ECO_REPAIR_HOLD=0 \
-	    ECO_REROUTE=all $(READY_TOP_ROUND_VIEWS) && \
+	    ECO_SOURCE_STAGE=6_1_fill ECO_VARIANT=$(READY_TOP_FINAL) ECO_PARASITICS=$(READY_CLOSURE_SIGNOFF)/parasitics \
+	    FLOW_SDC_FILE=$(CURDIR)/flow/purchasel_mshr/round.sdc ECO_ROUND_EDIT=flow/purchasel_mshr/split_round.tcl \
+	    ECO_OUTPUT_BUFFER_TARGET=$(READY_TOP_OUTPUT_TARGET) \
+	    ECO_REPAIR_CLOCK=0 ECO_REPAIR_DESIGN=size ECO_SETUP_SIZING=1 \
+	    ECO_SETUP_MARGIN=$(TOP_CLOSURE_SETUP_MARGIN) ECO_SLEW_MARGIN=$(TOP_CLOSURE_SLEW_MARGIN) \
+	    ECO_HOLD_TARGET=$(READY_TOP_HOLD_TARGET) ECO_REROUTE=all $(READY_TOP_ROUND_VIEWS) && \
 	  echo $$hash > $$stamp; \
 	fi
 
