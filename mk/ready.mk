@@ -48,13 +48,14 @@ views-bank-ready: layout-bank-ready
 # parasitics first; read the other way round, the round's register read 35 ps from sign-off's, and
 # those PE inputs met hold in the round). It puts
 # slow clock sinks behind a clock buffer of their own (flow/common/clock_split.tcl), puts a buffer
-# at each partition output pin that starts a setup path under 30 ps (flow/common/output_buffers.tcl;
-# in run 032 u_bank0's scan_out[2] reached +5.6 ps in sign-off and -4.0 ps in flat timing), repairs
-# hold to 15 ps, and routes every net again. Run 033 took a third round for the hold paths and the
+# at each partition output pin that starts a setup path under 60 ps (flow/common/output_buffers.tcl),
+# repairs hold to 15 ps, and routes every net again. In run 032 u_bank0's scan_out[2] read +32.9 ps
+# on the closure round, +3.5 ps after the second round's route of every net, and -4.0 ps in flat
+# timing on the final layout; the target leaves room for such a swing. Run 033 took a third round for the hold paths and the
 # output buffers, from sign-off's reports of the second.
 READY_TOP_CLOSURE = ready_closure
 READY_TOP_FINAL = ready_final
-READY_TOP_OUTPUT_TARGET = 30
+READY_TOP_OUTPUT_TARGET = 60
 READY_TOP_HOLD_TARGET = 15
 READY_TOP_CLOSURE_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/$(READY_TOP_CLOSURE)
 READY_TOP_FINAL_RESULTS = $(FLOW_WORK)/results/asap7/purchasel_mshr/$(READY_TOP_FINAL)

@@ -62,6 +62,6 @@ proc eco_output_buffer_apply {pins cell} {
 if {![info exists ::eco_sdc_after_parasitics]} {
   error "ECO output buffers: the round read its constraints before sign-off's parasitics"
 }
-set pins [eco_output_buffer_pins [eco_setting ECO_OUTPUT_BUFFER_TARGET 30.0]]
+set pins [eco_output_buffer_pins [eco_setting ECO_OUTPUT_BUFFER_TARGET 60.0]]
 set cell [eco_setting ECO_OUTPUT_BUFFER_CELL BUFx6f_ASAP7_75t_L]
 puts "ECO: [eco_output_buffer_apply $pins $cell] buffers added at partition output pins"
