@@ -204,6 +204,10 @@ fail on one check, FLAT TIMING; the other three pass:
   when the spare flops joined them, so the last flop may not be run 031's; which flop ends chain 2 and
   where its 502 ps go was not read in this run. Run 031's flat timing passed at +12.3 ps.
 
+  Correction (run 033): the reading above is wrong. Run 033 read the path in full in both analyses:
+  flat timing reads it 2.0 ps faster than sign-off, and the gap between the verdicts is the output
+  budget's reference register, which flat timing picks 11.7 ps earlier (runs/033-output-buffers.rst).
+
 ``make spare-cells`` on run 032's layouts (after the fix below) wrote ``doc/spare_cells.rst``::
 
    spare-cells mshr_bank ready_eco: 195 spare cells (0 used), 244 planned ECO cells (238 used), 154 ties holding 448 inputs

@@ -405,3 +405,21 @@ in this folder under its number.
      - 0
      - DRC and LVS pass; frozen with base_layers; 0 cells added, removed, moved or resized; flat timing -5.1 ps
      - 68.91%
+   * - 033
+     - purchasel_mshr, ECO-ready top, third round again with buffers at u_bank0's scan_out[0], [2], [4] (ready_final)
+     - routed (every net, third round), GDS, sign-off whole: SIGNOFF PASS, 29 checks, record written
+     - +26.2
+     - 0
+     - +9.4
+     - 0
+     - DRC and LVS pass, 0 router violations; clock-pin slew 59.6 ps; IR 1.42%; flat timing +18.1 ps
+     - 68.91%
+   * - 033
+     - purchasel_mshr, ECO top of release 1.1 (run 033's ready_final around run 032's metal-only partition)
+     - GDS, sign-off whole: SIGNOFF PASS, 30 checks, record written
+     - +26.2
+     - 0
+     - +9.4
+     - 0
+     - DRC and LVS pass; frozen with base_layers; 0 cells added, removed, moved or resized; flat timing +18.5 ps
+     - 68.91%

@@ -19,28 +19,33 @@ name those runs, are also run 029's. The own checks (RESET XCHECK, SCAN SHIFT, F
 TARGETS) pass on both revisions' layouts. Figures name their run; runs/runs.rst has them all.
 
 **Release 1.1, an ECO-ready base whose ECO stepping changes only metal and vias: all four levels give
-SIGNOFF PASS (run 032), but it is not released.** Since commit ea2934a the ECO-ready base places its
-spare cells ahead of the scan stitch, so that every spare flop joins the chain that passes it (run 031,
-at commit 29973c5, had left them out of the chains, and SCAN SHIFT failed). Run 032 rebuilt both levels
-from global placement in one copy of run 031's tree, stage by stage, not by one `make signoff-1.1`.
-RESET XCHECK, SCAN SHIFT and CHECK TARGETS pass on both revisions' layouts, and the base layers below
-M1 are equal at both levels, but FLAT TIMING fails on both by 4.0 and 5.1 ps at one output (listed under
-Open). `make signoff` still builds release 1.0.
+SIGNOFF PASS and both revisions pass all four own checks (partitions from run 032, tops from run 033),
+but it is not released.** Since commit ea2934a the ECO-ready base places its spare cells ahead of the
+scan stitch, so that every spare flop joins the chain that passes it. Run 032 rebuilt both levels from
+global placement, stage by stage, not by one `make signoff-1.1`; its tops missed FLAT TIMING by 4.0 and
+5.1 ps at `scan_out[2]`. Run 033 (commit fe3ee1a) ran the top's third round again with a buffer at each
+partition output pin of a slow setup path, in the same tree: FLAT TIMING, RESET XCHECK, SCAN SHIFT and
+CHECK TARGETS pass on both revisions' layouts, and the base layers below M1 are equal at both levels.
+`make signoff` still builds release 1.0.
 
 - The ECO-ready partition (variant `ready`, `make layout-bank-ready`) holds the release-1.0 ECO's 244
   cells, those on paths with under 50 ps in the SLVT flavour, and 195 spare cells; its 9 chains take
-  all 4,195 flops: SIGNOFF PASS, 29 checks, setup +19.0 ps, hold +8.1 ps, 55.80% utilization.
+  all 4,195 flops: SIGNOFF PASS, 29 checks, setup +19.0 ps, hold +8.1 ps, 55.80% utilization (run 032).
 - Its metal-only ECO (`make layout-bank-ready-eco`) adds, removes, moves and resizes no cell and keeps
-  every layer below M1 (GDS BASE LAYERS PASS): SIGNOFF PASS, 30 checks, setup +17.2 ps, hold +7.7 ps.
+  every layer below M1 (GDS BASE LAYERS PASS): SIGNOFF PASS, 30 checks, setup +17.2 ps, hold +7.7 ps
+  (run 032).
 - The ECO-ready top (`make layout-top-ready`) holds 294 spare cells, its 42 spare flops in its 16
-  chains, and is closed by the closure round and two more rounds (clock leaves split where slow, and
-  hold buffers at the endpoints that sign-off's hold reports name): SIGNOFF PASS, 29 checks, setup +5.6
-  ps, hold +12.0 ps, clock-pin slew 54.9 ps, 68.91% utilization.
+  chains, and is closed by the closure round and two more rounds (clock leaves split where slow; then
+  buffers at `u_bank0`'s three slowest scan outputs and hold buffers at the endpoints that sign-off's
+  reports of the second round name): SIGNOFF PASS, 29 checks, setup +26.2 ps, hold +9.4 ps, clock-pin
+  slew 59.6 ps against 60, 68.91% utilization (run 033).
 - The ECO top (`make layout-top-ready-eco`), the ECO-ready top around the metal-only partition with 0
-  cells added, removed, moved or resized and no top wire changed: SIGNOFF PASS, 30 checks, setup +3.5 ps;
-  GDS BASE LAYERS PASS against the ECO-ready top.
+  cells added, removed, moved or resized and no top wire changed: SIGNOFF PASS, 30 checks, setup +26.2
+  ps, hold +9.4 ps; GDS BASE LAYERS PASS against the ECO-ready top (run 033).
+- Flat timing across both levels: func setup +18.1 ps (base) and +18.5 ps (ECO), hold +8.0 and +7.7
+  ps (run 033).
 
-runs/032-spare-scan.rst and runs/031-release-1.1.rst have the paths and figures, eco/README.rst both
+runs/033-output-buffers.rst, runs/032-spare-scan.rst and runs/031-release-1.1.rst have the paths and figures, eco/README.rst both
 levels' spare cells and the metal-only edit, and the integration notes the spare-cell rules.
 
 ## RTL freeze
@@ -139,32 +144,39 @@ holds no row for release 1.0's levels.
   the Tcl procedures that take a pool cell and reuse a routed cell in `eco/edit.py`, the hold buffers from
   the pool and the new ones in `flow/common/repair.tcl`, and the content stamps of `mk/eco_ready.mk` and
   `mk/revision.mk`. The top's spare cells add two: the head of the two levels' spare files
-  (`flow/*/spares.tcl`, which name each level's mix), the release-1.1 sign-off targets, which have the
-  shape of release 1.0's, and the ECO-ready top's second and third rounds in `mk/ready.mk`.
+  (`flow/*/spares.tcl`, which name each level's mix) and the release-1.1 sign-off targets, which have the
+  shape of release 1.0's (`mk/ready.mk` and `mk/signoff.mk`). The loop that collects the
+  drivers of slow clock pins in `flow/purchasel_mshr/balance.tcl` is also in `flow/common/repair.tcl`
+  (listed by `duplicates` at commit 85fb5c8).
 - Mutant survivors that no port can reach are listed with their reasons in tb/README.rst.
-- Release 1.1 is open. `make handoff` wrote both revisions from run 032's layouts at commit 4166128
+- Release 1.1 is open. `make handoff` wrote both revisions from run 033's layouts at commit 85fb5c8
   (HANDOFF PASS, 22 files each, tree clean). Not done: one `make signoff-1.1` from a fresh clone (about
-  six hours), passing flat timing on its layouts, and the README's release section for 1.1. `make
-  signoff` becomes release 1.1's once that clean run passes.
-- Listed miss: FLAT TIMING fails on both revisions of release 1.1 in run 032, func setup at SS -4.0 ps
-  (ECO-ready base) and -5.1 ps (metal-only ECO), at one endpoint, the top's output `scan_out[2]`. The
-  top's sign-off reads that path, its worst, at +5.6 ps and +3.5 ps through the partition's timing view
-  (502 ps from the partition's clock to its `scan_out[2]`); flat timing reads the partition's own cells
-  and wires 9.6 and 10.7 ps slower. The path ends chain 2 of partition `u_bank0`, whose order changed
-  when the spare flops joined the chains; which flop ends it and where the 502 ps go was not read. Run
-  031's flat timing passed (+12.3 ps), with the spares outside the chains. The other own checks pass.
+  six hours at the Makefile's eight threads) and the README's release section for 1.1. `make signoff`
+  becomes release 1.1's once that clean run passes.
+- Run 032's tops failed FLAT TIMING at the top's output `scan_out[2]` (func setup at SS -4.0 ps on the
+  base, -5.1 ps on the ECO revision), where sign-off read +5.6 and +3.5 ps. Run 033 read the path in
+  full: flat timing reads it 2.0 ps faster than sign-off, and the 9.6 ps between the verdicts are the
+  output budget's reference register, which flat timing picks 11.7 ps earlier because it takes the mean
+  clock arrival over the partitions' registers too (as in release 1.0, above). Run 032's record had put
+  the gap in the partition's cells; that was wrong. The path was slow because `u_bank0`'s port buffer,
+  a BUFx2, drove about 80 um of top wire (28.0 fF); the buffers of run 033 took it to +39.4 ps or more.
+  The flat check is unchanged.
+- The ECO-ready top's clock-pin slew is 59.6 ps at TT against the limit of 60 (run 033; 54.9 ps in run
+  032), at `g_response[7].u_response.read_address[1]`, a leaf that the third round did not edit: the
+  round routes every net again. A rebuild at another thread count routes the clock wires again too.
 - Run 031's own checks failed on SCAN SHIFT, `mshr_bank: the chains reach 4180 flops of 4195`, since
   its spare flops were in no chain. Run 032's layouts pass it (24,202 flops in 52 chains).
 - `make gds-base-layers` on run 031's two top GDS files first failed on layer 31/0. It is the top's soft
   placement blockage, which the stream step draws from the DEF on a layer that the kit's layer table
   does not number; the script now lists it without comparing it. `make gds-base-layers-1.1` gives GDS
   BASE LAYERS PASS on 16 layers at both levels of run 032.
-- The ECO-ready top's setup room is +5.6 ps (release 1.0: +19.9 ps), on the func-mode path to
-  `scan_out[2]` above, and the ECO top's +3.5 ps. The top takes two rounds after its closure round, each
+- The ECO-ready top's setup room is +26.2 ps (release 1.0: +19.9 ps), on PE inputs into port 1's buffer,
+  which release 1.0 had at +23.3 ps. In run 032 it was +5.6 ps on `u_bank0`'s `scan_out[2]`, whose pin
+  carried 28.0 fF against release 1.0's 16.1 fF. The top takes two rounds after its closure round, each
   routing every net again (52 minutes at 15 threads): in run 031 the closure round's route left one clock
   leaf's far sinks at 78 ps at TT, and the rounds read PE input hold paths with 30 ps to spare where
-  sign-off read them 5 ps short, since they count input budgets from different registers. In run 032
-  the second round split no leaf and the third buffered three endpoints.
+  sign-off read them 5 ps short, since they count input budgets from different registers. In run 033
+  the second round split no leaf; the third buffered three scan outputs and three hold endpoints.
 
 ## Using the repository
 
