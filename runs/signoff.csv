@@ -106,23 +106,23 @@ purchasel_mshr-ready,bench_cycles,1198
 purchasel_mshr-ready,bench_fill_lines_per_cycle,0.5
 purchasel_mshr-ready,bench_fill_words_per_cycle,8
 purchasel_mshr-ready,bench_requests_per_cycle,4
-purchasel_mshr-ready,cell_area_um2,6587.99
+purchasel_mshr-ready,cell_area_um2,6584.71
 purchasel_mshr-ready,core_area_um2,69763.1
 purchasel_mshr-ready,die_area_um2,70353.7
 purchasel_mshr-ready,excepted_endpoints,0
 purchasel_mshr-ready,exceptions,2
-purchasel_mshr-ready,hold_slack_ns,0.009404
+purchasel_mshr-ready,hold_slack_ns,0.007843
 purchasel_mshr-ready,period_ns,1.111
-purchasel_mshr-ready,power_mw,183.42
-purchasel_mshr-ready,setup_slack_ns,0.026249
+purchasel_mshr-ready,power_mw,183.417
+purchasel_mshr-ready,setup_slack_ns,0.027066
 purchasel_mshr-ready,synth_cells,32372
 purchasel_mshr-ready,timed_endpoints,36002
-purchasel_mshr-ready,wire_length_um,698082
+purchasel_mshr-ready,wire_length_um,698192
 purchasel_mshr-ready_eco,bench_cycles,1198
 purchasel_mshr-ready_eco,bench_fill_lines_per_cycle,0.5
 purchasel_mshr-ready_eco,bench_fill_words_per_cycle,8
 purchasel_mshr-ready_eco,bench_requests_per_cycle,4
-purchasel_mshr-ready_eco,cell_area_um2,6587.99
+purchasel_mshr-ready_eco,cell_area_um2,6584.71
 purchasel_mshr-ready_eco,core_area_um2,69763.1
 purchasel_mshr-ready_eco,die_area_um2,70353.7
 purchasel_mshr-ready_eco,eco_cells_added,0
@@ -131,10 +131,10 @@ purchasel_mshr-ready_eco,eco_cells_removed,0
 purchasel_mshr-ready_eco,eco_cells_resized,0
 purchasel_mshr-ready_eco,excepted_endpoints,0
 purchasel_mshr-ready_eco,exceptions,2
-purchasel_mshr-ready_eco,hold_slack_ns,0.009404
+purchasel_mshr-ready_eco,hold_slack_ns,0.007843
 purchasel_mshr-ready_eco,period_ns,1.111
-purchasel_mshr-ready_eco,power_mw,183.509
-purchasel_mshr-ready_eco,setup_slack_ns,0.026249
+purchasel_mshr-ready_eco,power_mw,183.506
+purchasel_mshr-ready_eco,setup_slack_ns,0.027066
 purchasel_mshr-ready_eco,synth_cells,32372
 purchasel_mshr-ready_eco,timed_endpoints,36002
-purchasel_mshr-ready_eco,wire_length_um,698082
+purchasel_mshr-ready_eco,wire_length_um,698192
