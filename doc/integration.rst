@@ -266,19 +266,20 @@ variants ``ready_final`` and ``ready_eco``, and the partition views are read fro
 
 The cells cost little: the partition goes from 55.17% to 55.80% utilization (limit 56%) and from
 19.30 to 19.33 mW, and the top, with the hold buffers of its extra rounds, from 68.69% to 68.91% of
-its core and from 183.06 to 183.42 mW with the four partitions (runs 032 and 033).
+its core and from 183.06 to 183.42 mW with the four partitions (runs 032 and 034).
 
 All four levels of release 1.1 give SIGNOFF PASS, with the spare flops in the scan chains: the
 ECO-ready partition (setup +19.0 ps, hold +8.1 ps) and its metal-only ECO (+17.2 ps, +7.7 ps) in run
-032, the ECO-ready top (+26.2 ps, +9.4 ps, clock-pin slew 59.6 ps at TT against 60) and the ECO top
-(+26.2 ps, +9.4 ps; 0 cells added, removed, moved or resized and no top wire changed) in run 033. The
-layers below M1 are equal between the revisions at both levels, and flat timing across both levels
-passes on both revisions (func setup +18.1 and +18.5 ps at SS, hold +8.0 and +7.7 ps at FF). The top
-buffers ``u_bank0``'s outputs ``scan_out[0]``, ``scan_out[2]`` and ``scan_out[4]`` right at the
-partition's pins: the partition's port buffers are BUFx2, and a long top wire on one of them slows its
-path (``scan_out[2]`` read +5.6 ps in run 032 with 28.0 fF on the pin). ``make handoff`` wrote both
-revisions of release 1.1 from run 033's layouts (commit 85fb5c8, ``HANDOFF PASS``, 22 files each, tree
-clean). Release 1.1 has not been rebuilt by one ``make signoff``, so release 1.0 is the one to
+032, the ECO-ready top (+27.1 ps, +7.8 ps, clock-pin slew 58.6 ps at TT against 60) and the ECO top
+(+27.1 ps, +7.8 ps; 0 cells added, removed, moved or resized and no top wire changed) in run
+034. The layers below M1 are equal between the revisions at both levels, and flat timing across both
+levels passes on both revisions (func setup +18.0 and +18.3 ps at SS, hold +7.8 and +7.7 ps). The
+top buffers four partition outputs right at the partition's pins: ``u_bank0``'s
+``scan_out[0]``, ``scan_out[2]`` and ``scan_out[4]`` and ``u_bank2``'s ``scan_out[0]``. The
+partition's port buffers are BUFx2, and a long top wire on one of them slows its path
+(``scan_out[2]`` read +5.6 ps in run 032 with 28.0 fF on the pin). ``make handoff`` wrote both
+revisions of release 1.1 from run 034's layouts (commit b400d2a, ``HANDOFF PASS``, 22 files each,
+tree clean). Release 1.1 has not been rebuilt by one ``make signoff``, so release 1.0 is the one to
 integrate until it is released.
 
 Misses that stand

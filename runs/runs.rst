@@ -423,3 +423,21 @@ in this folder under its number.
      - 0
      - DRC and LVS pass; frozen with base_layers; 0 cells added, removed, moved or resized; flat timing +18.5 ps
      - 68.91%
+   * - 034
+     - purchasel_mshr, ECO-ready top in two rounds after the closure round (ready_final: sign-off's register, 4 output buffers, hold to 15 ps)
+     - routed (every net, second round), GDS, sign-off whole: SIGNOFF PASS, 29 checks, record written
+     - +27.1
+     - 0
+     - +7.8
+     - 0
+     - DRC and LVS pass, 0 router violations; clock-pin slew 58.6 ps; IR 1.42%; flat timing +18.0 ps
+     - 68.91%
+   * - 034
+     - purchasel_mshr, ECO top of release 1.1 (run 034's ready_final around run 032's metal-only partition)
+     - GDS, sign-off whole: SIGNOFF PASS, 30 checks, record written
+     - +27.1
+     - 0
+     - +7.8
+     - 0
+     - DRC and LVS pass; frozen with base_layers; 0 cells added, removed, moved or resized; flat timing +18.3 ps
+     - 68.91%

@@ -19,14 +19,16 @@ name those runs, are also run 029's. The own checks (RESET XCHECK, SCAN SHIFT, F
 TARGETS) pass on both revisions' layouts. Figures name their run; runs/runs.rst has them all.
 
 **Release 1.1, an ECO-ready base whose ECO stepping changes only metal and vias: all four levels give
-SIGNOFF PASS and both revisions pass all four own checks (partitions from run 032, tops from run 033),
+SIGNOFF PASS and both revisions pass all four own checks (partitions from run 032, tops from run 034),
 but it is not released.** Since commit ea2934a the ECO-ready base places its spare cells ahead of the
 scan stitch, so that every spare flop joins the chain that passes it. Run 032 rebuilt both levels from
 global placement, stage by stage, not by one `make signoff-1.1`; its tops missed FLAT TIMING by 4.0 and
-5.1 ps at `scan_out[2]`. Run 033 (commit fe3ee1a) ran the top's third round again with a buffer at each
-partition output pin of a slow setup path, in the same tree: FLAT TIMING, RESET XCHECK, SCAN SHIFT and
-CHECK TARGETS pass on both revisions' layouts, and the base layers below M1 are equal at both levels.
-`make signoff` still builds release 1.0.
+5.1 ps at `scan_out[2]`. Run 033 added a third round to the top with buffers at the partition output
+pins of slow setup paths, and all checks passed. Run 034 (commit 8629922) closes the top in two rounds
+after its closure round instead of three: its second round counts the port budgets from sign-off's
+register and buffers the slow partition outputs itself. FLAT TIMING, RESET XCHECK, SCAN SHIFT and CHECK
+TARGETS pass on both revisions' layouts, and the base layers below M1 are equal at both levels. `make
+signoff` still builds release 1.0.
 
 - The ECO-ready partition (variant `ready`, `make layout-bank-ready`) holds the release-1.0 ECO's 244
   cells, those on paths with under 50 ps in the SLVT flavour, and 195 spare cells; its 9 chains take
@@ -35,17 +37,18 @@ CHECK TARGETS pass on both revisions' layouts, and the base layers below M1 are 
   every layer below M1 (GDS BASE LAYERS PASS): SIGNOFF PASS, 30 checks, setup +17.2 ps, hold +7.7 ps
   (run 032).
 - The ECO-ready top (`make layout-top-ready`) holds 294 spare cells, its 42 spare flops in its 16
-  chains, and is closed by the closure round and two more rounds (clock leaves split where slow; then
-  buffers at `u_bank0`'s three slowest scan outputs and hold buffers at the endpoints that sign-off's
-  reports of the second round name): SIGNOFF PASS, 29 checks, setup +26.2 ps, hold +9.4 ps, clock-pin
-  slew 59.6 ps against 60, 68.91% utilization (run 033).
+  chains, and is closed by the closure round and a second round (clock leaves split where slow,
+  buffers at the four partition output pins under 60 ps, hold to 15 ps, with sign-off's parasitics and
+  register): SIGNOFF PASS, 29 checks, setup +27.1 ps, hold +7.8 ps, clock-pin slew 58.6 ps against 60,
+  68.91% utilization (run 034).
 - The ECO top (`make layout-top-ready-eco`), the ECO-ready top around the metal-only partition with 0
-  cells added, removed, moved or resized and no top wire changed: SIGNOFF PASS, 30 checks, setup +26.2
-  ps, hold +9.4 ps; GDS BASE LAYERS PASS against the ECO-ready top (run 033).
-- Flat timing across both levels: func setup +18.1 ps (base) and +18.5 ps (ECO), hold +8.0 and +7.7
-  ps (run 033).
+  cells added, removed, moved or resized and no top wire changed: SIGNOFF PASS, 30 checks, setup
+  +27.1 ps, hold +7.8 ps; GDS BASE LAYERS PASS against the ECO-ready top (run 034).
+- Flat timing across both levels: func setup +18.0 ps (base) and +18.3 ps (ECO), hold +7.8 and
+  +7.7 ps (run 034).
 
-runs/033-output-buffers.rst, runs/032-spare-scan.rst and runs/031-release-1.1.rst have the paths and figures, eco/README.rst both
+runs/034-two-rounds.rst, runs/033-output-buffers.rst, runs/032-spare-scan.rst and runs/031-release-1.1.rst
+have the paths and figures, eco/README.rst both
 levels' spare cells and the metal-only edit, and the integration notes the spare-cell rules.
 
 ## RTL freeze
@@ -149,34 +152,45 @@ holds no row for release 1.0's levels.
   drivers of slow clock pins in `flow/purchasel_mshr/balance.tcl` is also in `flow/common/repair.tcl`
   (listed by `duplicates` at commit 85fb5c8).
 - Mutant survivors that no port can reach are listed with their reasons in tb/README.rst.
-- Release 1.1 is open. `make handoff` wrote both revisions from run 033's layouts at commit 85fb5c8
-  (HANDOFF PASS, 22 files each, tree clean). Not done: one `make signoff-1.1` from a fresh clone (about
-  six hours at the Makefile's eight threads) and the README's release section for 1.1. `make signoff`
-  becomes release 1.1's once that clean run passes.
+- Release 1.1 is open. `make handoff` wrote both revisions from run 034's layouts at commit b400d2a
+  (HANDOFF PASS, 22 files each, tree clean). Not done: one `make signoff-1.1` from a fresh clone and the
+  README's release section for 1.1. With two top rounds after the closure round it is estimated at
+  five and a half to six hours at the Makefile's eight threads (from the stage times of runs 029 and
+  032 to 034, not measured as one run). `make signoff` becomes release 1.1's once that clean run passes.
 - Run 032's tops failed FLAT TIMING at the top's output `scan_out[2]` (func setup at SS -4.0 ps on the
   base, -5.1 ps on the ECO revision), where sign-off read +5.6 and +3.5 ps. Run 033 read the path in
   full: flat timing reads it 2.0 ps faster than sign-off, and the 9.6 ps between the verdicts are the
   output budget's reference register, which flat timing picks 11.7 ps earlier because it takes the mean
   clock arrival over the partitions' registers too (as in release 1.0, above). Run 032's record had put
   the gap in the partition's cells; that was wrong. The path was slow because `u_bank0`'s port buffer,
-  a BUFx2, drove about 80 um of top wire (28.0 fF); the buffers of run 033 took it to +39.4 ps or more.
-  The flat check is unchanged.
-- The ECO-ready top's clock-pin slew is 59.6 ps at TT against the limit of 60 (run 033; 54.9 ps in run
-  032), at `g_response[7].u_response.read_address[1]`, a leaf that the third round did not edit: the
-  round routes every net again. A rebuild at another thread count routes the clock wires again too.
+  a BUFx2, drove about 80 um of top wire (28.0 fF); the buffers of runs 033 and 034 took `u_bank0`'s scan
+  outputs to +35.1 ps or more. The flat check is unchanged.
+- The ECO-ready top's clock-pin slew is 58.6 ps at TT against the limit of 60 (run 034; 59.6 ps in run
+  033, 54.9 ps in run 032), at `g_response[7].u_response.read_address[1]` in runs 033 and 034, a leaf
+  that no round edits: each round routes every net again, and the clock wires of that leaf come out a
+  few ps apart. A rebuild at another thread count routes them again too.
+- The content stamps of the partition's metal-only rounds read the edit file, whose header comment
+  names the tree's folder. In a copy of a tree those rounds start again (1 h 35 min at four threads)
+  though the edit is the same; run 034 met this and put the stamp right by hand (runs/034-two-rounds.rst).
+  A clean clone is not affected.
 - Run 031's own checks failed on SCAN SHIFT, `mshr_bank: the chains reach 4180 flops of 4195`, since
   its spare flops were in no chain. Run 032's layouts pass it (24,202 flops in 52 chains).
 - `make gds-base-layers` on run 031's two top GDS files first failed on layer 31/0. It is the top's soft
   placement blockage, which the stream step draws from the DEF on a layer that the kit's layer table
   does not number; the script now lists it without comparing it. `make gds-base-layers-1.1` gives GDS
   BASE LAYERS PASS on 16 layers at both levels of run 032.
-- The ECO-ready top's setup room is +26.2 ps (release 1.0: +19.9 ps), on PE inputs into port 1's buffer,
-  which release 1.0 had at +23.3 ps. In run 032 it was +5.6 ps on `u_bank0`'s `scan_out[2]`, whose pin
-  carried 28.0 fF against release 1.0's 16.1 fF. The top takes two rounds after its closure round, each
-  routing every net again (52 minutes at 15 threads): in run 031 the closure round's route left one clock
-  leaf's far sinks at 78 ps at TT, and the rounds read PE input hold paths with 30 ps to spare where
-  sign-off read them 5 ps short, since they count input budgets from different registers. In run 033
-  the second round split no leaf; the third buffered three scan outputs and three hold endpoints.
+- The ECO-ready top's setup room is +27.1 ps (release 1.0: +19.9 ps), on PE inputs into port 1's buffer,
+  which release 1.0 had at +23.3 ps (run 034). In run 032 it was +5.6 ps on `u_bank0`'s `scan_out[2]`,
+  whose pin carried 28.0 fF against release 1.0's 16.1 fF. The top takes one round after its closure
+  round, which routes every net again (76 minutes at 15 threads in run 034): in run 031 the closure
+  round's route left one clock leaf's far sinks at 78 ps at TT. Runs 031 to 033 took a third round,
+  since the rounds counted the port budgets from another register than sign-off (they read the
+  constraints before sign-off's parasitics) and read PE input hold paths with 30 ps to spare where
+  sign-off read them 5 ps short. Run 034's second round reads the parasitics first; it split no leaf,
+  buffered four partition outputs and 756 hold endpoints, and sign-off reads hold at those PE inputs at
+  +14.9 ps at SS. The partition's own rounds and the base top's closure round still read the
+  constraints first (`flow/common/eco_route.tcl`); changing that would change their stamps and results,
+  and was not tried.
 
 ## Using the repository
 
@@ -195,7 +209,7 @@ holds no row for release 1.0's levels.
 | `make eco-netlist-test` | every ECO bench run on the ECO partition's routed netlist, with the RTL's figures; `make eco-netlist-test-case` must fail on the base netlist |
 | `make eco-edit-check` | the ECO revision's edit on the routed partition and its equivalence proof; `make eco-edit-fault` must fail |
 | `make layout-bank-ready`, `make layout-bank-ready-eco` | release 1.1: the ECO-ready partition with the release-1.0 ECO's cells and spare cells (variant ready), and the metal-only ECO on it in two rounds (variants ready_eco_edit, ready_eco) |
-| `make layout-top-ready`, `make layout-top-ready-eco` | release 1.1: the ECO-ready top with spare cells around the ECO-ready partition, closed by the closure round (variants ready, ready_closure), and that layout around the metal-only ECO partition (variant ready_eco) |
+| `make layout-top-ready`, `make layout-top-ready-eco` | release 1.1: the ECO-ready top with spare cells around the ECO-ready partition, closed by the closure round and a second round (variants ready, ready_closure, ready_final), and that layout around the metal-only ECO partition (variant ready_eco) |
 | `make signoff-1.1` | release 1.1's four layouts, their sign-offs and both revisions' own checks, with a summary as `make signoff` writes it |
 | `make spare-chain-case` | the ECO-ready partition's placement hook, seen to stop on a scan chain that ends on a spare flop |
 | `make spare-cells`, `make spare-pictures` | every spare and ECO-ready cell of release 1.1's layouts with its place and use (build/spares, and the table of doc/spare_cells.rst); pictures of the final layouts with them highlighted |
