@@ -168,7 +168,7 @@ or make targets.
      - The top's sign-off counts each partition copy with its own power. The
        partition's analysis is fed only where the top's M7 straps cross its
        M6 supply pins. Both columns see the same points, since they are
-       118.8 um apart, eleven M7 strap pitches.
+       118.8 um apart, 44 M7 strap pitches of 2.7 um.
      - Top and partition IR drop in sign-off, at most 1% and 2%.
    * - L6
      - The 5.4 um channel between the partitions of a row holds no cells

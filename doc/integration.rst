@@ -97,9 +97,9 @@ Reset
 in each partition. Assert it together with the PE clusters' reset and the
 memory side's reset of the slice, for at least four cycles (the interface
 document, section Reset). ``pe_req_ready`` and ``mem_fill_ready`` rise at the
-edge after the first one that samples ``rst_n`` high. A cluster may grant
-response credits only after it has seen ``pe_req_ready`` high since reset
-ended.
+edge after the first one that samples ``rst_n`` high. The top counts every
+credit sampled at or after the first edge that samples ``pe_req_ready`` high
+after reset. A credit sampled earlier can be lost in the top's reset.
 
 Scan
 ----
@@ -215,8 +215,9 @@ SDC. Every port delay counts from the clock pin of the register nearest the
 mean clock arrival at every corner (``-reference_pin``), so the files hold only
 on this layout. Times are in ps and capacitances in fF, as in the ASAP7
 Liberty. The top's constraints set a ``BUFx2_ASAP7_75t_R`` driver on every
-input, and its Liberty is written with them, so its input arcs include that
-driver's delay. The partition's constraints leave the driver out of its views.
+input for sign-off, and the hand-off SDC keeps it. The Liberty views of both
+levels are written without a driver, so their input arcs hold the slice's own
+delay, and your chip run must supply the driver.
 
 The SRAM views of the kit are typical only, so every path through an SRAM is
 an estimate with a 10% derate. The kit's SRAMs are abstracts, so their cells in

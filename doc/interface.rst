@@ -163,8 +163,8 @@ Responses
 ---------
 
 When beat 1 of a line has been written, the entry is filled and joins its
-bank's sequencer, which serves filled entries oldest fill first and drains two
-subentries per cycle. Each demand request gets exactly one response on the
+bank's sequencer, which serves filled entries oldest fill first and drains at
+most two subentries per cycle. Each demand request gets exactly one response on the
 port ``pe`` that it named:
 
 ================== ==============================================================
@@ -185,12 +185,13 @@ soon as it reaches the head of the sequencer's ready set.
 Each port has a 32-entry response buffer and a credit count that is zero after
 reset. A cycle with ``pe_resp_credit[p]`` high adds one credit, and each
 response (``pe_resp_valid[p]`` high for one cycle) uses one. The credit is
-taken when the buffer is read, so the earliest response comes at the second
-edge after the credit is sampled, and a port with credits and words sends one
-response every cycle. A cluster must not
-hold more than 63 credits that have not been used, and it may first raise
-``pe_resp_credit`` after it has seen ``pe_req_ready`` high on its port since
-reset ended: a credit given earlier can be lost in the top's reset.
+taken when the buffer is read. With a credit sampled at edge t,
+``pe_resp_valid`` rises at edge t+2 at the earliest, and the cluster takes
+the response at edge t+3. A port with credits and words sends one response
+every cycle. A cluster must not hold more than 63 credits that have not been
+used. The top counts every credit sampled at or after the first edge that
+samples ``pe_req_ready`` high on its port after reset. A credit sampled earlier
+can be lost in the top's reset.
 
 Order. For one port, the responses that come from one bank leave in the bank's
 drain order: entries in the order their fills completed, and within an entry in
@@ -221,13 +222,13 @@ holds no valid entry and nothing in its input queue, parking FIFO, read queue,
 sequencer or drain path. Idle for two cycles means two successive registered
 samples of ``idle``, and no read queued includes the per-bank read buffers and
 both registers of the memory port. The top then applies the packet and raises
-``pe_req_ready`` again. A request accepted after that uses the new values. A
-request accepted at the edge that takes the packet still uses the old values.
-A packet that arrives while another is held replaces it, also at the edge
-where the held one would have been applied, and the older one is then never
-applied. Fills and responses
-continue during the wait, so outstanding lines always complete, and a cluster
-that withholds response credits delays the new setting.
+``pe_req_ready`` again at the same edge. A request accepted after that uses the
+new values. A request accepted at the edge that takes the packet, or at the
+next edge, still uses the old values. A packet taken before the edge at which
+``pe_req_ready`` rises again replaces the held one, which is then never
+applied. A packet taken at that edge is held and applied after it. Fills and
+responses continue during the wait, so outstanding lines always complete, and
+a cluster that withholds response credits delays the new setting.
 
 Reset
 -----
@@ -237,9 +238,12 @@ clusters' reset and the memory side's reset of the slice, because the block
 cannot tell a fill for a read issued before the reset from a new one. At an
 edge where ``rst_n`` is sampled low no transfer takes place on any port.
 
-``rst_n`` is registered at the top and again in each partition. From the first
-edge after ``rst_n`` is sampled low every ready and valid output is low, every
-response credit count is zero and every queue, entry and buffer is empty.
+``rst_n`` is registered at the top and again in each partition. Every ready
+and valid output goes low at the first edge after the one that samples
+``rst_n`` low. Until then it may still be high, and no transfer takes place.
+At that edge the top also zeroes every response credit count and empties its
+queues and buffers; the partitions empty their entries, queues and buffers one
+edge later.
 Memory contents are not cleared, and no valid bit depends on them. The minimum
 length is four cycles (``rst_n`` sampled low at four successive edges): two for
 the reset registers of the two levels, and two more so that a handshake or

@@ -117,13 +117,13 @@ Throughput
 The four banks each take one request per cycle, so the block takes four
 requests per cycle when the traffic spreads over the banks. The fill channel
 carries one 256-bit beat per cycle, so it brings one 64-byte line every two
-cycles. A bank drains one row of two subentries per cycle. With lines of eight
-subentries a line drains in four cycles while the sequencer's second line
-register loads the next line in two fill-buffer reads, so drains run back to
-back and four banks return eight words per cycle. Lines of one or two
-subentries drain in one cycle, and the sequencer then needs two cycles per line
-for its reads. The sustained rates are therefore two subentries per bank and
-cycle for lines of three or more subentries.
+cycles. A drain row holds at most two subentries, all of one entry. With lines
+of eight subentries a line drains in four cycles while the sequencer's second
+line register loads the next line in two fill-buffer reads, so drains run back
+to back and four banks return eight words per cycle. A bank drains one row per
+cycle and needs at least two cycles per line, so a line of n subentries takes
+max(2, ceil(n/2)) cycles. That is two subentries per bank and cycle for lines
+of four, six or eight subentries.
 
 The fill buffer is single-ported. A fill beat writes row ``{entry, beat}`` and
 has priority over the sequencer's reads. The channel gives each bank a quarter
@@ -140,9 +140,9 @@ writes beat 1. A request in lookup in that same cycle saw the entry waiting and
 still merges, so the sequencer reads the count after that edge. Filled entries
 join the ready set, which is served oldest fill first. The sequencer reads the
 entry's subentry rows no earlier than two cycles after the filled edge, so the
-restructured lookup's delayed subentry write has landed. It drains one row of
-two subentries per cycle and retires the entry after its last row has been
-drained. No allocation may write a row of the entry before then. The base
+restructured lookup's delayed subentry write has landed. It drains one row
+(at most two subentries) per cycle and retires the entry after its last row
+has been drained. No allocation may write a row of the entry before then. The base
 revision drains to the count at fill time.
 
 Lookup and sequencer rules

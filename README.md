@@ -77,7 +77,7 @@ its commit. The ECO revision is kept apart as a patch in eco/ and does not touch
 | Miss latency | at most 6 cycles | 5 edges from acceptance to `mem_req` | bench run `latency` |
 | Trace match | restructured = base, cycle for cycle | all 12 runs identical | `make trace-match` |
 | Partition cells | about 21,000 | 21,530 at synthesis (4,180 flops), 23,675 routed, 2 SRAMs | 029, 013, 026 |
-| Top cells | about 18,000 | 32,372 at synthesis (7,316 flops), 16 SRAMs, 44,569 placed; 108,987 logic cells at both levels | 029, 022, 026 |
+| Top cells | about 18,000 | 32,372 at synthesis (7,380 flops, run 022), 16 SRAMs, 44,569 placed; 108,987 logic cells at both levels | 029, 022, 026 |
 | Power | from the sustained workload | 183.06 mW at TT with the four partitions, each 19.3 mW of it | 029, 022, 026 |
 | Partition utilization | 56%, at most 9,921 um2 die | 55.2% routed, 113.4 by 87.48 um die (9,920 um2), core 112.32 by 86.4 um (9,704 um2) | 029, 013, 020, 026 |
 | Top outline | at most 70,354 um2 die | 252.2 by 278.96 um die (70,354 um2), core 251.10 by 277.83 um (69,763 um2), 68.7% of the core routed | 029, 022, 026 |
